@@ -29,3 +29,8 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram7_64x256 = 2.0
 fakeram7_128x64 = 1.0
+
+# outline at 52% utilization of the routed standard cells
+[[goal]]
+figure = "die_area_um2"
+max = 24500.0

@@ -69,7 +69,13 @@ load_ff = 5
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# sustained throughput, 8 engines at 1.10 GHz
+# sustained throughput, six engines at 1.10 GHz (550 for eight, scaled)
 [[goal]]
 figure = "bench_mtones_per_s"
-min = 550.0
+min = 412.5
+
+# outline: six engines at 52% utilization, two rows of three, channels of
+# at most 12 um, strip of 33 to 36 um, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 200500.0

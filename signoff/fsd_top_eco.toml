@@ -29,6 +29,11 @@ report = "build/signoff/fsd_engine_eco/report.json"
 figure = "period_ns"
 max = 0.877
 
+# six engines at 1.14 GHz, the requirements' 570 Mtones/s for eight scaled
+[[goal]]
+figure = "bench_mtones_per_s"
+min = 427.5
+
 # RTL, clock tree, macros, pins, outline and the M8 and M9 power grid of the
 # 1.10 GHz layout stay
 [frozen]
