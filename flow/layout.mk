@@ -176,12 +176,35 @@ $(ENGINE_LAYOUT)/check_turned/result.txt: $(ENGINE_LAYOUT)/global_place/fsd_engi
 	    echo "the check passed a turned macro" >&2; exit 1; fi
 	grep -i orientation $(@D)/check.txt > $@
 
+# an outline 4% wider than the routed engine needs must fail the
+# utilization band
+$(ENGINE_LAYOUT)/check_outline/result.txt: $(ENGINE_FINISH)/fsd_engine.odb scripts/check_floorplan.py
+	rm -rf $(@D) && mkdir -p $(@D)
+	awk '/^DIEAREA/ { $$8 = int($$8 * 1.04) } { print }' $(ENGINE_FINISH)/fsd_engine.def > $(@D)/fsd_engine.def
+	! cmp -s $(ENGINE_FINISH)/fsd_engine.def $(@D)/fsd_engine.def
+	if $(PYTHON) scripts/check_floorplan.py --level engine --stage finish --def $(@D)/fsd_engine.def \
+	    --settings flow/settings/fsd_engine.tcl --platform $(PLATFORM_DIR) > $(@D)/check.txt 2>&1; then \
+	    echo "the check passed an outline that misses the utilization low" >&2; exit 1; fi
+	grep 'FAIL utilization' $(@D)/check.txt > $@
+
+# a pin moved under one of the top's M7 straps must fail the pin check
+$(ENGINE_LAYOUT)/check_pin_window/result.txt: $(ENGINE_FINISH)/fsd_engine.odb scripts/check_floorplan.py
+	rm -rf $(@D) && mkdir -p $(@D)
+	awk '/^PINS/ { pins = 1 } pins && !moved && /FIXED \( [0-9]+ 42 \)/ { sub(/FIXED \( [0-9]+ 42 \)/, "FIXED ( 94800 42 )"); moved = 1 } { print }' \
+	    $(ENGINE_FINISH)/fsd_engine.def > $(@D)/fsd_engine.def
+	! cmp -s $(ENGINE_FINISH)/fsd_engine.def $(@D)/fsd_engine.def
+	if $(PYTHON) scripts/check_floorplan.py --level engine --stage finish --def $(@D)/fsd_engine.def \
+	    --settings flow/settings/fsd_engine.tcl --platform $(PLATFORM_DIR) > $(@D)/check.txt 2>&1; then \
+	    echo "the check passed a pin under a strap" >&2; exit 1; fi
+	grep "FAIL pin .* strap window" $(@D)/check.txt > $@
+
 .PHONY: layout-engine layout-top engine-abstract layout-pictures layout-check-test
 layout-engine: $(ENGINE_LAYOUT)/final/fsd_engine.def
 engine-abstract: $(ENGINE_VIEW_FILES)
 layout-top: $(TOP_LAYOUT)/final/fsd_top.def
 layout-pictures: $(call layout_pictures,engine) $(call layout_pictures,top)
-layout-check-test: $(ENGINE_LAYOUT)/check_turned/result.txt
+layout-check-test: $(ENGINE_LAYOUT)/check_turned/result.txt $(ENGINE_LAYOUT)/check_outline/result.txt \
+    $(ENGINE_LAYOUT)/check_pin_window/result.txt
 
 # flat timing of the top with every engine copy, on sign-off's netlists and
 # extracted wires; setup counts at SS, hold at SS and FF

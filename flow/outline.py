@@ -55,6 +55,8 @@ def main():
                         help="cell area growth from the scan netlist to routing")
     parser.add_argument("--scan-area", type=float, default=0.073,
                         help="area added by each swapped flop, um2")
+    parser.add_argument("--routed-area", type=float,
+                        help="standard-cell area of a routed engine, um2, in place of the estimate")
     parser.add_argument("--utilization", type=float, default=0.52)
     parser.add_argument("--margin", type=float, default=1.08, help="engine core margin")
     parser.add_argument("--engines", type=int, default=6, help="engines in two rows")
@@ -67,6 +69,8 @@ def main():
     cells, macros = netlist_area(args.netlist, sizes)
     flops = len(re.findall(r"^\s*DFFHQN", open(args.netlist).read(), re.M))
     routed = (cells + flops * args.scan_area) * args.growth
+    if args.routed_area:
+        routed = args.routed_area
     core = macros + routed / args.utilization
 
     # With C columns the top is C We + (C - 1) channels + 2 edges wide and
@@ -97,14 +101,16 @@ def main():
     column_height = 2 * sizes["fakeram7_64x256"][1] + sizes["fakeram7_128x64"][1]
     gap = core_height - column_height
 
-    # The top's M7 straps lie over the sram columns, mirrored east and west.
-    # Six of each supply at 5.4 um, the second supply 2.7 um on, 0.544 um wide.
-    strap_span = 5 * 5.4 + 2.7 + 0.544
-    west_strap = 3.0
-    east_strap = math.floor((die_width - west_strap - strap_span) * 10) / 10
+    # The top's M7 straps cross the engine from 3.0 um, one every 5.4 um with
+    # VDD and VSS in turn, 0.544 um wide.
+    strap_first = 3.0
+    strap_count = math.floor((die_width - strap_first - 5.4 - 0.544) / 10.8) + 1
 
     print(f"standard cells       {cells:10.1f} um2 ({flops} flops)")
-    print(f"with scan and growth {routed:10.1f} um2 (x{args.growth})")
+    if args.routed_area:
+        print(f"routed               {routed:10.1f} um2")
+    else:
+        print(f"with scan and growth {routed:10.1f} um2 (x{args.growth})")
     print(f"macros               {macros:10.1f} um2")
     print(f"engine core          {core_width} x {core_height} = {core_width * core_height:.0f} um2 "
           f"(utilization {routed / (core_width * core_height - macros):.3f})")
@@ -116,7 +122,7 @@ def main():
     print(f"top:    set die_size {{{top_width:.3f} {top_height:.4f}}}")
     print(f"top:    set block_origin {{{edge:.3f} {south_row:.3f}}}")
     print(f"top:    set block_pitch {{{column_pitch:.3f} {row_pitch:.3f}}}")
-    print(f"top:    set block_strap_m7 {{0.544 5.4 {{{west_strap} {east_strap}}} 6}}")
+    print(f"top:    set block_strap_m7 {{0.544 10.8 {{{strap_first}}} {strap_count}}}")
 
 
 if __name__ == "__main__":

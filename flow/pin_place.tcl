@@ -26,6 +26,13 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# windows along an edge that stay free of pins, for the straps above
+if {[info exists pin_keepout]} {
+  foreach entry $pin_keepout {
+    puts $channel "keepout [join $entry]"
+  }
+}
+
 foreach entry $pin_plan {
   lassign $entry edge layer pitch center patterns
   puts $channel "edge $edge $layer $pitch $center [join $patterns]"

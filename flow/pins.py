@@ -17,14 +17,37 @@ def expand(pattern, ports, taken):
     return sorted(found, key=index)
 
 
-def edge_positions(count, center_index, center, pitch):
-    return [center + (i - center_index) * pitch for i in range(count)]
+def blocked(position, windows):
+    for pitch, first, half in windows:
+        offset = (position - first) % pitch
+        if min(offset, pitch - offset) < half:
+            return True
+    return False
+
+
+def edge_positions(count, center_index, center, pitch, windows):
+    """Slots on both sides of the anchor, skipping the keep-out windows."""
+    def walk(step, needed):
+        found = []
+        position = center
+        while len(found) < needed:
+            position += step
+            if not blocked(position, windows):
+                found.append(position)
+        return found
+
+    while blocked(center, windows):
+        center += pitch
+    before = walk(-pitch, center_index)
+    after = walk(pitch, count - center_index - 1)
+    return before[::-1] + [center] + after
 
 
 def main():
     ports = []
     tracks = {}
     plan = []
+    keepouts = {}
     for line in open(sys.argv[1]):
         kind, *words = line.split()
         if kind == "die":
@@ -33,6 +56,8 @@ def main():
             tracks[words[0]] = (float(words[1]), float(words[2]))
         elif kind == "port":
             ports.append(words[0])
+        elif kind == "keepout":
+            keepouts.setdefault(words[0], []).append(tuple(map(float, words[1:4])))
         elif kind == "edge":
             plan.append((words[0], words[1], float(words[2]), words[3], words[4:]))
     taken = set()
@@ -64,7 +89,8 @@ def main():
             target = length / 2
             center_index = names.index(center_port) if center_port in names else len(names) // 2
         middle = origin + round((target - origin) / step) * step
-        positions = edge_positions(len(names), center_index, middle, track_pitch * step)
+        positions = edge_positions(len(names), center_index, middle, track_pitch * step,
+                                   keepouts.get(edge, []))
         if positions[0] < 0 or positions[-1] > length:
             sys.exit(f"pins: {len(names)} pins at {pitch} um do not fit on the {edge} edge")
 

@@ -21,8 +21,8 @@ def bumps(width, height, pitch, columns, rows):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--width", type=float, default=635.790)
-    parser.add_argument("--height", type=float, default=317.895)
+    parser.add_argument("--width", type=float, default=632.736)
+    parser.add_argument("--height", type=float, default=316.368)
     parser.add_argument("--pitch", type=float, default=54.0)
     parser.add_argument("--columns", type=int, default=12)
     parser.add_argument("--rows", type=int, default=6)

@@ -22,6 +22,8 @@ STRIP_RANGE = (33.0, 36.0)
 ENGINE_COLUMNS = 3
 ENGINE_ROWS = 2
 ENGINE_UTILIZATION = 0.52
+UTILIZATION_BAND = 0.005
+ROUTED_STAGES = ("finish",)
 STITCHED_STAGES = ("scan_stitch", "detail_place", "finish")
 LEGAL_STAGES = ("detail_place", "finish")
 
@@ -195,7 +197,7 @@ def overlap(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def check_utilization(check, settings, design, masters, level):
+def check_utilization(check, settings, design, masters, level, stage):
     core = core_box(settings, design["die"])
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = 0.0
@@ -220,6 +222,9 @@ def check_utilization(check, settings, design, masters, level):
         check.fail(f"settings allow {limit:.2f} utilization, the target is {ENGINE_UTILIZATION}")
     if utilization > limit:
         check.fail(f"utilization {utilization:.3f} is over {limit:.2f}")
+    # the outline is sized for the routed engine, so it must miss neither way
+    if level == "engine" and stage in ROUTED_STAGES and abs(utilization - ENGINE_UTILIZATION) > UTILIZATION_BAND:
+        check.fail(f"utilization {utilization:.4f} is more than {UTILIZATION_BAND:.3f} from {ENGINE_UTILIZATION}")
 
 
 def check_macros(check, settings, design, masters, level, stage):
@@ -400,6 +405,18 @@ def check_pins(check, settings, design):
     for name in ports:
         if name not in taken:
             check.fail(f"pin {name} is not in the pin plan")
+    keepouts = settings.tcl.eval("expr {[info exists ::pin_keepout] ? $::pin_keepout : {}}")
+    for entry in settings.list(None, keepouts):
+        edge, pitch, first, half = settings.list(None, entry)
+        pitch, first, half = float(pitch), float(first), float(half)
+        for name in ports:
+            pin = design["pins"][name]
+            if pin["x"] is None:
+                continue
+            along = pin["x"] - die[0] if edge in ("south", "north") else pin["y"] - die[1]
+            offset = (along - first) % pitch
+            if min(offset, pitch - offset) < half - 1e-6:
+                check.fail(f"pin {name} stands {min(offset, pitch - offset):.3f} um from a strap window's center")
     supply = settings.get("supply_pin_layer")
     for name, pin in design["pins"].items():
         if pin["use"] in ("POWER", "GROUND") and pin["layers"] and pin["layers"] != {supply}:
@@ -604,7 +621,7 @@ def main():
         raise ValueError(f"{args.def_file} has no components")
 
     check = Check()
-    check_utilization(check, settings, design, masters, args.level)
+    check_utilization(check, settings, design, masters, args.level, args.stage)
     check_macros(check, settings, design, masters, args.level, args.stage)
     check_pins(check, settings, design)
     check_layers(check, settings, design, layers, args.level)

@@ -129,5 +129,5 @@ reason = "scan inputs carry data only in shift mode, which times them at 10 ns; 
 
 # flip-chip bumps, 12 x 6 on a 54 um pitch, VDD and VSS alternating, four feed points a pad (scripts/bump_sources.py)
 [power]
-sources.VDD = [["M9", 19.280, 17.947], ["M9", 19.280, 21.947], ["M9", 19.280, 25.947], ["M9", 19.280, 29.947], ["M9", 127.280, 17.947], ["M9", 127.280, 21.947], ["M9", 127.280, 25.947], ["M9", 127.280, 29.947], ["M9", 235.280, 17.947], ["M9", 235.280, 21.947], ["M9", 235.280, 25.947], ["M9", 235.280, 29.947], ["M9", 343.280, 17.947], ["M9", 343.280, 21.947], ["M9", 343.280, 25.947], ["M9", 343.280, 29.947], ["M9", 451.280, 17.947], ["M9", 451.280, 21.947], ["M9", 451.280, 25.947], ["M9", 451.280, 29.947], ["M9", 559.280, 17.947], ["M9", 559.280, 21.947], ["M9", 559.280, 25.947], ["M9", 559.280, 29.947], ["M9", 73.280, 71.947], ["M9", 73.280, 75.947], ["M9", 73.280, 79.947], ["M9", 73.280, 83.947], ["M9", 181.280, 71.947], ["M9", 181.280, 75.947], ["M9", 181.280, 79.947], ["M9", 181.280, 83.947], ["M9", 289.280, 71.947], ["M9", 289.280, 75.947], ["M9", 289.280, 79.947], ["M9", 289.280, 83.947], ["M9", 397.280, 71.947], ["M9", 397.280, 75.947], ["M9", 397.280, 79.947], ["M9", 397.280, 83.947], ["M9", 505.280, 71.947], ["M9", 505.280, 75.947], ["M9", 505.280, 79.947], ["M9", 505.280, 83.947], ["M9", 613.280, 71.947], ["M9", 613.280, 75.947], ["M9", 613.280, 79.947], ["M9", 613.280, 83.947], ["M9", 19.280, 125.947], ["M9", 19.280, 129.947], ["M9", 19.280, 133.947], ["M9", 19.280, 137.947], ["M9", 127.280, 125.947], ["M9", 127.280, 129.947], ["M9", 127.280, 133.947], ["M9", 127.280, 137.947], ["M9", 235.280, 125.947], ["M9", 235.280, 129.947], ["M9", 235.280, 133.947], ["M9", 235.280, 137.947], ["M9", 343.280, 125.947], ["M9", 343.280, 129.947], ["M9", 343.280, 133.947], ["M9", 343.280, 137.947], ["M9", 451.280, 125.947], ["M9", 451.280, 129.947], ["M9", 451.280, 133.947], ["M9", 451.280, 137.947], ["M9", 559.280, 125.947], ["M9", 559.280, 129.947], ["M9", 559.280, 133.947], ["M9", 559.280, 137.947], ["M9", 73.280, 179.947], ["M9", 73.280, 183.947], ["M9", 73.280, 187.947], ["M9", 73.280, 191.947], ["M9", 181.280, 179.947], ["M9", 181.280, 183.947], ["M9", 181.280, 187.947], ["M9", 181.280, 191.947], ["M9", 289.280, 179.947], ["M9", 289.280, 183.947], ["M9", 289.280, 187.947], ["M9", 289.280, 191.947], ["M9", 397.280, 179.947], ["M9", 397.280, 183.947], ["M9", 397.280, 187.947], ["M9", 397.280, 191.947], ["M9", 505.280, 179.947], ["M9", 505.280, 183.947], ["M9", 505.280, 187.947], ["M9", 505.280, 191.947], ["M9", 613.280, 179.947], ["M9", 613.280, 183.947], ["M9", 613.280, 187.947], ["M9", 613.280, 191.947], ["M9", 19.280, 233.947], ["M9", 19.280, 237.947], ["M9", 19.280, 241.947], ["M9", 19.280, 245.947], ["M9", 127.280, 233.947], ["M9", 127.280, 237.947], ["M9", 127.280, 241.947], ["M9", 127.280, 245.947], ["M9", 235.280, 233.947], ["M9", 235.280, 237.947], ["M9", 235.280, 241.947], ["M9", 235.280, 245.947], ["M9", 343.280, 233.947], ["M9", 343.280, 237.947], ["M9", 343.280, 241.947], ["M9", 343.280, 245.947], ["M9", 451.280, 233.947], ["M9", 451.280, 237.947], ["M9", 451.280, 241.947], ["M9", 451.280, 245.947], ["M9", 559.280, 233.947], ["M9", 559.280, 237.947], ["M9", 559.280, 241.947], ["M9", 559.280, 245.947], ["M9", 73.280, 287.947], ["M9", 73.280, 291.947], ["M9", 73.280, 295.947], ["M9", 73.280, 299.947], ["M9", 181.280, 287.947], ["M9", 181.280, 291.947], ["M9", 181.280, 295.947], ["M9", 181.280, 299.947], ["M9", 289.280, 287.947], ["M9", 289.280, 291.947], ["M9", 289.280, 295.947], ["M9", 289.280, 299.947], ["M9", 397.280, 287.947], ["M9", 397.280, 291.947], ["M9", 397.280, 295.947], ["M9", 397.280, 299.947], ["M9", 505.280, 287.947], ["M9", 505.280, 291.947], ["M9", 505.280, 295.947], ["M9", 505.280, 299.947], ["M9", 613.280, 287.947], ["M9", 613.280, 291.947], ["M9", 613.280, 295.947], ["M9", 613.280, 299.947]]
-sources.VSS = [["M9", 67.880, 17.947], ["M9", 67.880, 21.947], ["M9", 67.880, 25.947], ["M9", 67.880, 29.947], ["M9", 175.880, 17.947], ["M9", 175.880, 21.947], ["M9", 175.880, 25.947], ["M9", 175.880, 29.947], ["M9", 283.880, 17.947], ["M9", 283.880, 21.947], ["M9", 283.880, 25.947], ["M9", 283.880, 29.947], ["M9", 391.880, 17.947], ["M9", 391.880, 21.947], ["M9", 391.880, 25.947], ["M9", 391.880, 29.947], ["M9", 499.880, 17.947], ["M9", 499.880, 21.947], ["M9", 499.880, 25.947], ["M9", 499.880, 29.947], ["M9", 607.880, 17.947], ["M9", 607.880, 21.947], ["M9", 607.880, 25.947], ["M9", 607.880, 29.947], ["M9", 13.880, 71.947], ["M9", 13.880, 75.947], ["M9", 13.880, 79.947], ["M9", 13.880, 83.947], ["M9", 121.880, 71.947], ["M9", 121.880, 75.947], ["M9", 121.880, 79.947], ["M9", 121.880, 83.947], ["M9", 229.880, 71.947], ["M9", 229.880, 75.947], ["M9", 229.880, 79.947], ["M9", 229.880, 83.947], ["M9", 337.880, 71.947], ["M9", 337.880, 75.947], ["M9", 337.880, 79.947], ["M9", 337.880, 83.947], ["M9", 445.880, 71.947], ["M9", 445.880, 75.947], ["M9", 445.880, 79.947], ["M9", 445.880, 83.947], ["M9", 553.880, 71.947], ["M9", 553.880, 75.947], ["M9", 553.880, 79.947], ["M9", 553.880, 83.947], ["M9", 67.880, 125.947], ["M9", 67.880, 129.947], ["M9", 67.880, 133.947], ["M9", 67.880, 137.947], ["M9", 175.880, 125.947], ["M9", 175.880, 129.947], ["M9", 175.880, 133.947], ["M9", 175.880, 137.947], ["M9", 283.880, 125.947], ["M9", 283.880, 129.947], ["M9", 283.880, 133.947], ["M9", 283.880, 137.947], ["M9", 391.880, 125.947], ["M9", 391.880, 129.947], ["M9", 391.880, 133.947], ["M9", 391.880, 137.947], ["M9", 499.880, 125.947], ["M9", 499.880, 129.947], ["M9", 499.880, 133.947], ["M9", 499.880, 137.947], ["M9", 607.880, 125.947], ["M9", 607.880, 129.947], ["M9", 607.880, 133.947], ["M9", 607.880, 137.947], ["M9", 13.880, 179.947], ["M9", 13.880, 183.947], ["M9", 13.880, 187.947], ["M9", 13.880, 191.947], ["M9", 121.880, 179.947], ["M9", 121.880, 183.947], ["M9", 121.880, 187.947], ["M9", 121.880, 191.947], ["M9", 229.880, 179.947], ["M9", 229.880, 183.947], ["M9", 229.880, 187.947], ["M9", 229.880, 191.947], ["M9", 337.880, 179.947], ["M9", 337.880, 183.947], ["M9", 337.880, 187.947], ["M9", 337.880, 191.947], ["M9", 445.880, 179.947], ["M9", 445.880, 183.947], ["M9", 445.880, 187.947], ["M9", 445.880, 191.947], ["M9", 553.880, 179.947], ["M9", 553.880, 183.947], ["M9", 553.880, 187.947], ["M9", 553.880, 191.947], ["M9", 67.880, 233.947], ["M9", 67.880, 237.947], ["M9", 67.880, 241.947], ["M9", 67.880, 245.947], ["M9", 175.880, 233.947], ["M9", 175.880, 237.947], ["M9", 175.880, 241.947], ["M9", 175.880, 245.947], ["M9", 283.880, 233.947], ["M9", 283.880, 237.947], ["M9", 283.880, 241.947], ["M9", 283.880, 245.947], ["M9", 391.880, 233.947], ["M9", 391.880, 237.947], ["M9", 391.880, 241.947], ["M9", 391.880, 245.947], ["M9", 499.880, 233.947], ["M9", 499.880, 237.947], ["M9", 499.880, 241.947], ["M9", 499.880, 245.947], ["M9", 607.880, 233.947], ["M9", 607.880, 237.947], ["M9", 607.880, 241.947], ["M9", 607.880, 245.947], ["M9", 13.880, 287.947], ["M9", 13.880, 291.947], ["M9", 13.880, 295.947], ["M9", 13.880, 299.947], ["M9", 121.880, 287.947], ["M9", 121.880, 291.947], ["M9", 121.880, 295.947], ["M9", 121.880, 299.947], ["M9", 229.880, 287.947], ["M9", 229.880, 291.947], ["M9", 229.880, 295.947], ["M9", 229.880, 299.947], ["M9", 337.880, 287.947], ["M9", 337.880, 291.947], ["M9", 337.880, 295.947], ["M9", 337.880, 299.947], ["M9", 445.880, 287.947], ["M9", 445.880, 291.947], ["M9", 445.880, 295.947], ["M9", 445.880, 299.947], ["M9", 553.880, 287.947], ["M9", 553.880, 291.947], ["M9", 553.880, 295.947], ["M9", 553.880, 299.947]]
+sources.VDD = [["M9", 19.280, 17.184], ["M9", 19.280, 21.184], ["M9", 19.280, 25.184], ["M9", 19.280, 29.184], ["M9", 127.280, 17.184], ["M9", 127.280, 21.184], ["M9", 127.280, 25.184], ["M9", 127.280, 29.184], ["M9", 235.280, 17.184], ["M9", 235.280, 21.184], ["M9", 235.280, 25.184], ["M9", 235.280, 29.184], ["M9", 343.280, 17.184], ["M9", 343.280, 21.184], ["M9", 343.280, 25.184], ["M9", 343.280, 29.184], ["M9", 451.280, 17.184], ["M9", 451.280, 21.184], ["M9", 451.280, 25.184], ["M9", 451.280, 29.184], ["M9", 559.280, 17.184], ["M9", 559.280, 21.184], ["M9", 559.280, 25.184], ["M9", 559.280, 29.184], ["M9", 73.280, 71.184], ["M9", 73.280, 75.184], ["M9", 73.280, 79.184], ["M9", 73.280, 83.184], ["M9", 181.280, 71.184], ["M9", 181.280, 75.184], ["M9", 181.280, 79.184], ["M9", 181.280, 83.184], ["M9", 289.280, 71.184], ["M9", 289.280, 75.184], ["M9", 289.280, 79.184], ["M9", 289.280, 83.184], ["M9", 397.280, 71.184], ["M9", 397.280, 75.184], ["M9", 397.280, 79.184], ["M9", 397.280, 83.184], ["M9", 505.280, 71.184], ["M9", 505.280, 75.184], ["M9", 505.280, 79.184], ["M9", 505.280, 83.184], ["M9", 613.280, 71.184], ["M9", 613.280, 75.184], ["M9", 613.280, 79.184], ["M9", 613.280, 83.184], ["M9", 19.280, 125.184], ["M9", 19.280, 129.184], ["M9", 19.280, 133.184], ["M9", 19.280, 137.184], ["M9", 127.280, 125.184], ["M9", 127.280, 129.184], ["M9", 127.280, 133.184], ["M9", 127.280, 137.184], ["M9", 235.280, 125.184], ["M9", 235.280, 129.184], ["M9", 235.280, 133.184], ["M9", 235.280, 137.184], ["M9", 343.280, 125.184], ["M9", 343.280, 129.184], ["M9", 343.280, 133.184], ["M9", 343.280, 137.184], ["M9", 451.280, 125.184], ["M9", 451.280, 129.184], ["M9", 451.280, 133.184], ["M9", 451.280, 137.184], ["M9", 559.280, 125.184], ["M9", 559.280, 129.184], ["M9", 559.280, 133.184], ["M9", 559.280, 137.184], ["M9", 73.280, 179.184], ["M9", 73.280, 183.184], ["M9", 73.280, 187.184], ["M9", 73.280, 191.184], ["M9", 181.280, 179.184], ["M9", 181.280, 183.184], ["M9", 181.280, 187.184], ["M9", 181.280, 191.184], ["M9", 289.280, 179.184], ["M9", 289.280, 183.184], ["M9", 289.280, 187.184], ["M9", 289.280, 191.184], ["M9", 397.280, 179.184], ["M9", 397.280, 183.184], ["M9", 397.280, 187.184], ["M9", 397.280, 191.184], ["M9", 505.280, 179.184], ["M9", 505.280, 183.184], ["M9", 505.280, 187.184], ["M9", 505.280, 191.184], ["M9", 613.280, 179.184], ["M9", 613.280, 183.184], ["M9", 613.280, 187.184], ["M9", 613.280, 191.184], ["M9", 19.280, 233.184], ["M9", 19.280, 237.184], ["M9", 19.280, 241.184], ["M9", 19.280, 245.184], ["M9", 127.280, 233.184], ["M9", 127.280, 237.184], ["M9", 127.280, 241.184], ["M9", 127.280, 245.184], ["M9", 235.280, 233.184], ["M9", 235.280, 237.184], ["M9", 235.280, 241.184], ["M9", 235.280, 245.184], ["M9", 343.280, 233.184], ["M9", 343.280, 237.184], ["M9", 343.280, 241.184], ["M9", 343.280, 245.184], ["M9", 451.280, 233.184], ["M9", 451.280, 237.184], ["M9", 451.280, 241.184], ["M9", 451.280, 245.184], ["M9", 559.280, 233.184], ["M9", 559.280, 237.184], ["M9", 559.280, 241.184], ["M9", 559.280, 245.184], ["M9", 73.280, 287.184], ["M9", 73.280, 291.184], ["M9", 73.280, 295.184], ["M9", 73.280, 299.184], ["M9", 181.280, 287.184], ["M9", 181.280, 291.184], ["M9", 181.280, 295.184], ["M9", 181.280, 299.184], ["M9", 289.280, 287.184], ["M9", 289.280, 291.184], ["M9", 289.280, 295.184], ["M9", 289.280, 299.184], ["M9", 397.280, 287.184], ["M9", 397.280, 291.184], ["M9", 397.280, 295.184], ["M9", 397.280, 299.184], ["M9", 505.280, 287.184], ["M9", 505.280, 291.184], ["M9", 505.280, 295.184], ["M9", 505.280, 299.184], ["M9", 613.280, 287.184], ["M9", 613.280, 291.184], ["M9", 613.280, 295.184], ["M9", 613.280, 299.184]]
+sources.VSS = [["M9", 67.880, 17.184], ["M9", 67.880, 21.184], ["M9", 67.880, 25.184], ["M9", 67.880, 29.184], ["M9", 175.880, 17.184], ["M9", 175.880, 21.184], ["M9", 175.880, 25.184], ["M9", 175.880, 29.184], ["M9", 283.880, 17.184], ["M9", 283.880, 21.184], ["M9", 283.880, 25.184], ["M9", 283.880, 29.184], ["M9", 391.880, 17.184], ["M9", 391.880, 21.184], ["M9", 391.880, 25.184], ["M9", 391.880, 29.184], ["M9", 499.880, 17.184], ["M9", 499.880, 21.184], ["M9", 499.880, 25.184], ["M9", 499.880, 29.184], ["M9", 607.880, 17.184], ["M9", 607.880, 21.184], ["M9", 607.880, 25.184], ["M9", 607.880, 29.184], ["M9", 13.880, 71.184], ["M9", 13.880, 75.184], ["M9", 13.880, 79.184], ["M9", 13.880, 83.184], ["M9", 121.880, 71.184], ["M9", 121.880, 75.184], ["M9", 121.880, 79.184], ["M9", 121.880, 83.184], ["M9", 229.880, 71.184], ["M9", 229.880, 75.184], ["M9", 229.880, 79.184], ["M9", 229.880, 83.184], ["M9", 337.880, 71.184], ["M9", 337.880, 75.184], ["M9", 337.880, 79.184], ["M9", 337.880, 83.184], ["M9", 445.880, 71.184], ["M9", 445.880, 75.184], ["M9", 445.880, 79.184], ["M9", 445.880, 83.184], ["M9", 553.880, 71.184], ["M9", 553.880, 75.184], ["M9", 553.880, 79.184], ["M9", 553.880, 83.184], ["M9", 67.880, 125.184], ["M9", 67.880, 129.184], ["M9", 67.880, 133.184], ["M9", 67.880, 137.184], ["M9", 175.880, 125.184], ["M9", 175.880, 129.184], ["M9", 175.880, 133.184], ["M9", 175.880, 137.184], ["M9", 283.880, 125.184], ["M9", 283.880, 129.184], ["M9", 283.880, 133.184], ["M9", 283.880, 137.184], ["M9", 391.880, 125.184], ["M9", 391.880, 129.184], ["M9", 391.880, 133.184], ["M9", 391.880, 137.184], ["M9", 499.880, 125.184], ["M9", 499.880, 129.184], ["M9", 499.880, 133.184], ["M9", 499.880, 137.184], ["M9", 607.880, 125.184], ["M9", 607.880, 129.184], ["M9", 607.880, 133.184], ["M9", 607.880, 137.184], ["M9", 13.880, 179.184], ["M9", 13.880, 183.184], ["M9", 13.880, 187.184], ["M9", 13.880, 191.184], ["M9", 121.880, 179.184], ["M9", 121.880, 183.184], ["M9", 121.880, 187.184], ["M9", 121.880, 191.184], ["M9", 229.880, 179.184], ["M9", 229.880, 183.184], ["M9", 229.880, 187.184], ["M9", 229.880, 191.184], ["M9", 337.880, 179.184], ["M9", 337.880, 183.184], ["M9", 337.880, 187.184], ["M9", 337.880, 191.184], ["M9", 445.880, 179.184], ["M9", 445.880, 183.184], ["M9", 445.880, 187.184], ["M9", 445.880, 191.184], ["M9", 553.880, 179.184], ["M9", 553.880, 183.184], ["M9", 553.880, 187.184], ["M9", 553.880, 191.184], ["M9", 67.880, 233.184], ["M9", 67.880, 237.184], ["M9", 67.880, 241.184], ["M9", 67.880, 245.184], ["M9", 175.880, 233.184], ["M9", 175.880, 237.184], ["M9", 175.880, 241.184], ["M9", 175.880, 245.184], ["M9", 283.880, 233.184], ["M9", 283.880, 237.184], ["M9", 283.880, 241.184], ["M9", 283.880, 245.184], ["M9", 391.880, 233.184], ["M9", 391.880, 237.184], ["M9", 391.880, 241.184], ["M9", 391.880, 245.184], ["M9", 499.880, 233.184], ["M9", 499.880, 237.184], ["M9", 499.880, 241.184], ["M9", 499.880, 245.184], ["M9", 607.880, 233.184], ["M9", 607.880, 237.184], ["M9", 607.880, 241.184], ["M9", 607.880, 245.184], ["M9", 13.880, 287.184], ["M9", 13.880, 291.184], ["M9", 13.880, 295.184], ["M9", 13.880, 299.184], ["M9", 121.880, 287.184], ["M9", 121.880, 291.184], ["M9", 121.880, 295.184], ["M9", 121.880, 299.184], ["M9", 229.880, 287.184], ["M9", 229.880, 291.184], ["M9", 229.880, 295.184], ["M9", 229.880, 299.184], ["M9", 337.880, 287.184], ["M9", 337.880, 291.184], ["M9", 337.880, 295.184], ["M9", 337.880, 299.184], ["M9", 445.880, 287.184], ["M9", 445.880, 291.184], ["M9", 445.880, 295.184], ["M9", 445.880, 299.184], ["M9", 553.880, 287.184], ["M9", 553.880, 291.184], ["M9", 553.880, 295.184], ["M9", 553.880, 299.184]]

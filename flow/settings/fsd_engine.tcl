@@ -3,10 +3,10 @@ set vt_flavors {R L SL}
 set macro_masters {fakeram7_64x256 fakeram7_128x64}
 
 # floorplan
-# flow/outline.py derives the outline from the synthesized cell area, with
-# scan and 15% growth to routing, at 52% utilization, and shapes it for a
-# 2:1 top of three columns
-set die_size {197.262 125.55}
+# flow/outline.py derives the outline from the routed cell area of the
+# first full build (8,748.6 um2 with taps) at 52% utilization, and shapes it
+# for a 2:1 top of three columns
+set die_size {196.128 124.74}
 set core_margin 1.08
 set utilization_limit 0.52
 
@@ -48,6 +48,10 @@ set pin_plan {
     llr_data[*] llr_valid llr_credit
   }}
 }
+# The top's M7 straps cross the engine every 5.4 um from 3.0 um, VDD and
+# VSS in turn, so no pin stands within 0.4 um of a strap's center and the
+# north row's buses keep straight M7 tracks between them.
+set pin_keepout {{south 5.4 3.0 0.40}}
 
 # power grid
 set supply_pin_layer M6

@@ -5,7 +5,7 @@ set macro_masters {fsd_engine}
 # floorplan
 # flow/outline.py derives the 2:1 outline from the engine's, with channels
 # under 12 um and 10 um margins
-set die_size {635.790 317.895}
+set die_size {632.736 316.3680}
 set core_margin 1.08
 set utilization_limit 0.60
 
@@ -17,8 +17,8 @@ set block_grid {fsd_engine 3 2}
 set block_pattern {*g_engine\[%d\].u_engine}
 set block_column {$index / 2}
 set block_row {$index % 2}
-set block_origin {10.176 44.544}
-set block_pitch {209.088 137.472}
+set block_origin {10.176 44.736}
+set block_pitch {208.128 136.704}
 set macro_halo 2.0
 set tap_distance 25
 
@@ -52,10 +52,12 @@ set rail_width 0.018
 set strap_m5 {0.12 5.4 0.3}
 set strap_m8 {1.6 10.8 2.0}
 set strap_m9 {1.6 10.8 2.0}
-# M7 reaches the engines' M6 pins only over their sram columns, so that the
-# north row's buses keep straight M7 tracks across the south row: width,
-# pitch, offsets in the engine and straps at each offset
-set block_strap_m7 {0.544 5.4 {3.0 164.0} 6}
+# M7 straps join each engine's M6 pins to the M8 straps above, 0.544 um
+# wide, one every 5.4 um across the engine, VDD and VSS in turn.  The
+# engine's pins leave a window under each, so the north row's buses keep
+# straight M7 tracks between them.  Width, pitch of each supply, offsets in
+# the engine and straps at each offset
+set block_strap_m7 {0.544 10.8 {3.0} 18}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 # A stack from an M5 strap to an M8 strap took twenty rows of cuts, whose M6
