@@ -34,6 +34,32 @@ proc clock_root {iterm} {
   return ""
 }
 
+proc serpentine {flops} {
+  set xs {}
+  set ys {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set area [expr {double([lindex $xs end] - [lindex $xs 0] + 1) * ([lindex $ys end] - [lindex $ys 0] + 1)}]
+  set band [expr {max(1, int(sqrt(3.0 * $area / [llength $flops])))}]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
 # scan flops by clock
 set domains {}
 foreach inst [$block getInsts] {
@@ -92,27 +118,21 @@ set summary [open $stage_dir/chains.txt w]
 dict for {root flops} $domains {
   # A serpentine over bands of rows orders the flops, and equal runs of it
   # make the chains.  The band height balances the runs along and across.
-  set xs {}
-  set ys {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  set area [expr {double([lindex $xs end] - [lindex $xs 0] + 1) * ([lindex $ys end] - [lindex $ys 0] + 1)}]
-  set band [expr {max(1, int(sqrt(3.0 * $area / [llength $flops])))}]
-  set keyed {}
-  foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
-  }
-  set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
+  set ordered [serpentine $flops]
+
+  # A scan hop between two clock gates' branches is a hold path across
+  # their skew.  Where the settings ask for it, the chain takes the flops
+  # of one gate in a run with a serpentine of its own, and the runs follow
+  # the serpentine of the whole by the position of their first flop.
+  if {$scan_gate_runs} {
+    set runs {}
+    foreach inst $ordered {
+      dict lappend runs [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set ordered {}
+    dict for {gate members} $runs {
+      lappend ordered {*}[serpentine $members]
+    }
   }
 
   set count [dict get $shares $root]

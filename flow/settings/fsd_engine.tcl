@@ -68,6 +68,7 @@ set scan_enable_port scan_en
 set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exclude {}
 set scan_enable_fanout 64
+set scan_gate_runs 0
 
 # placement
 set routing_layers {M2 M6}

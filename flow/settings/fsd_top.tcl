@@ -74,6 +74,10 @@ set scan_flops {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # synchronizer flops stay out of the chains
 set scan_exclude {*.u_*_sync.stage*}
 set scan_enable_fanout 64
+# The strip's flops hang on some sixty clock gates, whose branches differ
+# by up to 50 ps, and chains by location alone took 16,000 hold buffers on
+# the scan inputs of the merge.
+set scan_gate_runs 1
 
 # placement
 set routing_layers {M2 M7}
