@@ -98,6 +98,8 @@ set clock_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
+# levels nearer the root, and the clock gates of the input port registers
+set early_port_gates {1 {u_rld_in.g_entry*.u_gate.u_icg u_rxv_in.g_entry*.u_gate.u_icg}}
 set port_buffer_cell BUFx4_ASAP7_75t_R
 # a net in the top's strip ended 0.6 ps over the 320 ps slew limit at SS
 set slew_margin 5
