@@ -4,6 +4,11 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_layer
 set_routing_layers -signal [join $routing_layers -]
 set_global_routing_layer_adjustment [join $routing_layers -] $routing_adjustment
+if {[info exists layer_adjustments]} {
+  dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
 
 global_route -verbose -allow_congestion -congestion_report_file $stage_dir/congestion_first.rpt
 estimate_parasitics -global_routing

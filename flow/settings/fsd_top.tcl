@@ -82,6 +82,11 @@ set scan_gate_runs 1
 # placement
 set routing_layers {M2 M7}
 set routing_adjustment 0.25
+# Below M7 the top routes only in the strip and the channels, whose cells
+# fill about a fifth of the rows, so its horizontal layers keep less in
+# reserve.  The first build routed the strip without a fault where the
+# estimate ran to 120% of what the reserve of 0.25 leaves.
+set layer_adjustments {M2 0.15 M4 0.15 M6 0.15}
 # The strip's own cells fill about a fifth of its rows.  At 0.35 they spread
 # along the strip rather than packing under the middle column at 0.5, which
 # eases the horizontal layers there.
