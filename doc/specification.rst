@@ -688,7 +688,9 @@ The design is full scan with muxed-D flops (SDFHx1, whose only output is
 inverted). The reset synchronizers are the only unscanned flops. The clock
 gates' test enable is ``scan_en``, so every gated register shifts. Chains
 are stitched by location after a first placement, four in each engine and
-six in the top's strip, so ``SCAN_CHAINS = 4 x NUM_ENGINES + 6`` (30 with
+six in the top's strip. In the top, a chain takes the flops of one clock
+gate in a run, with the runs in the order of their place along the strip,
+because a hop between two gates' branches is a hold path across their skew, so ``SCAN_CHAINS = 4 x NUM_ENGINES + 6`` (30 with
 six engines). No chain crosses a partition boundary or changes clock, so
 the register block's ``pclk`` flops have a chain of their own among the
 top's six (chain 24 with six engines). No chain ends on a synchronizer's first stage. ``test_mode`` is
@@ -710,14 +712,15 @@ buffers included, fill and decap excluded) over the core area less the
 macros. It is 52% on the routed engine. The project's own script measures
 it, because the sign-off report's utilization counts the macros too.
 
-The synthesized engine has 6,867 um2 of standard cells, 11,996 of them
-flops, and each scan flop adds 0.073 um2. In this kit the cell area grows by
-8 to 24% from the scan netlist to the routed design. The outline takes 15%,
-so the routed engine holds about 8,900 um2 of cells. The six SRAMs take
-6,947 um2 (4 x 33.25 x 46.8 um and 2 x 16.72 x 21.6 um). At 52% the core is
-therefore about 24,070 um2. The top sets the engine's shape (see Top
-outline), and with rows of 0.27 um, sites of 0.054 um and a core margin of
-1.08 um the outline is as follows.
+The outline is derived from the routed engine. The first full build of
+the engine (commit ced08b7) held 8,748.6 um2 of standard cells, taps
+included, and the six SRAMs take 6,947 um2 (4 x 33.25 x 46.8 um and
+2 x 16.72 x 21.6 um). At 52% the core is therefore 23,777 um2. An outline
+taken from the synthesized area with 15% growth (8,900 um2) had given
+51.1%. The top sets the engine's shape (see Top outline), and with rows of
+0.27 um, sites of 0.054 um and a core margin of 1.08 um the outline is as
+follows. The project's floorplan check holds the routed engine to 52%
+within half a point either way.
 
 .. list-table::
    :header-rows: 1
@@ -725,15 +728,15 @@ outline), and with rows of 0.27 um, sites of 0.054 um and a core margin of
    * - engine
      - value
    * - die
-     - 197.262 x 125.55 um
+     - 196.128 x 124.74 um (24,465 um2)
    * - core
-     - 195.102 x 123.39 um
+     - 193.968 x 122.58 um
    * - SRAM columns, each
      - 33.25 um wide, 115.2 um of macros
    * - gap between the two SRAMs of a stacked pair
      - 0.096 um
    * - core height between a stacked pair and its ring SRAM
-     - 8.064 um
+     - 7.38 um
 
 The data flows from north to south between two columns of R SRAMs. Beat 0
 of both banks is on the west edge (MY, pins east) and beat 1 on the east
@@ -741,8 +744,8 @@ edge (R0, pins west), each pair stacked from the north edge of the core.
 The two SRAMs of a pair stand 0.096 um apart, because when they abut, the
 lowest pin of the upper SRAM has no M4 access clear of the lower SRAM's
 obstruction. The ring SRAMs stand in the south corners, the low half west
-(MY) and the high half east (R0). The 8.064 um between a pair and its ring SRAM holds the
-two 2 um halos and about 15 rows. Beside the pin edge of every SRAM, 2.5 um
+(MY) and the high half east (R0). The 7.38 um between a pair and its ring SRAM holds the
+two 2 um halos and about 12 rows. Beside the pin edge of every SRAM, 2.5 um
 from the macro, a soft placement blockage 3 um wide and as high as the
 macro keeps global placement out, so that the hold buffers of the SRAM
 inputs find room there later. The expander is at the north, the descent
@@ -779,8 +782,8 @@ south margin,
 and ``W = 2 H`` gives ``We = (4 He + 20 + 2 S) / 3``, so the engine is wider
 than tall. For the engine's area and S = 35 um this gives the engine outline
 above. The engine origins lie on a 0.192 um step, which is common to the M5,
-M6 and M7 tracks, so the channels come out a little under 12 um and S a
-little under 35 um.
+M6 and M7 tracks, so the channels come out at 12 um or a little under and
+S a little under 35 um. The outline is 200,176 um2.
 
 .. list-table::
    :header-rows: 1
@@ -788,19 +791,19 @@ little under 35 um.
    * - top
      - value
    * - die
-     - 635.790 x 317.895 um
+     - 632.736 x 316.368 um
    * - core
-     - 633.630 x 315.735 um
+     - 630.576 x 314.208 um
    * - engine pitch, columns and rows
-     - 209.088 um and 137.472 um
+     - 208.128 um and 136.704 um
    * - channels, between columns and between rows
-     - 11.826 um and 11.922 um
+     - 12.000 um and 11.964 um
    * - origin of engine 0
-     - (10.176, 44.544) um
+     - (10.176, 44.736) um
    * - margins, west, east and north
-     - 10.176, 10.176 and 10.329 um
+     - 10.176, 10.176 and 10.188 um
    * - strip S
-     - 34.544 um
+     - 34.736 um
 
 S must be 33 to 36 um. The strip carries about 600 horizontal wires at any
 point (384 of the deal bus, 192 of the LLR collection, and the
@@ -815,8 +818,9 @@ The north row's buses, about 620 wires an engine, reach the strip on M7
 straight across the south-row engine below, whose layout ends at M6. The
 engine's south-edge pins are on M5 and ordered so that these wires run on
 straight M7 tracks. The runs are about 140 um and need no repeaters. The
-top's M7 supply straps lie only over the SRAM columns of each engine, clear
-of these tracks.
+top's M7 supply straps cross every engine at a pitch of 5.4 um, VDD and VSS
+in turn, and the engine's pins leave a window under each strap, so these
+tracks stay clear.
 
 .. image:: pictures/fsd_top_routed.png
    :width: 600
@@ -850,9 +854,11 @@ Pins
 The top's south pins are on M5 at a pitch of 0.48 um, a group of 281 um
 around the middle of the edge. Its west pins are on M4 at 0.24 um, beside
 the strip. The engine's pins are on M5 at 0.192 um, every fourth M5 track,
-in a group of 119 um between the SRAM columns. Each pin then lies within
-12 nm of an M7 track of the top, and the north row's buses take one M7
-track in three over the south row. At 0.096 um they would take two tracks
+in a group of 140 um between the ring SRAMs. No pin stands within 0.4 um of
+the center of one of the top's M7 straps (3.0 um from the engine's west
+edge and every 5.4 um on), which leaves out four pin places in 28. Each pin
+then lies within 12 nm of an M7 track of the top, and the north row's
+buses take one M7 track in three over the south row between the straps. At 0.096 um they would take two tracks
 in three, which the route estimate puts above what detailed routing can fill
 in these corridors, where M7 is the only signal layer.
 
@@ -928,6 +934,14 @@ center and is balanced to the six engine clock pins and the strip's
 registers, allowing for each engine's insertion delay from its timing view.
 ``pclk`` serves only the register block at the strip's west end.
 
+Hold at an input port register counts from the mean clock arrival with the
+5% derates on the whole insertion delay, since no common clock path
+covers the outside. The clock gates of the R load and received-vector
+registers therefore take their clock from the input of the leaf buffer
+that the tree gives them, one level nearer the root, so that these
+registers are clocked about 12 ps at FF ahead of their place in the tree
+and need fewer hold buffers.
+
 The channels between the engines hold no cells, because repair buffers
 placed there pulled the north row's buses off their straight M7 tracks.
 The top's clock and reset buffers therefore stand in the strip, and the
@@ -937,9 +951,9 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The engine's grid has M1 and M2 rails and M5 and M6 straps, with its supply
-pins on M6. The top has M8 and M9 straps over the whole die, via stacks from
-M8 to each engine's M6 straps, and the engine's grid style in the strip. M7
-carries no supply except those stacks. The block is fed from flip-chip bumps
+pins on M6. The top has M8 and M9 straps over the whole die and the engine's grid
+style in the strip. M7 straps 0.544 um wide cross every engine at a pitch of
+5.4 um, VDD and VSS in turn, and join the engine's M6 pins to M8. The block is fed from flip-chip bumps
 on M9 in a regular array of 12 x 6 bumps on a 54 um pitch, VDD and VSS
 alternating as a checkerboard (72 bumps). The pitch is five M9 strap
 pitches, so every 16 um pad covers one strap of its own rail in the same
@@ -950,13 +964,12 @@ so the limit is shared as 0.5% inside the engine and 2.5% in the top's grid.
 The top's drop is computed with the bumps at their real positions as the
 power sources. For the analysis each ``fakeram7_64x256`` is taken at 2.0 mW
 and each ``fakeram7_128x64`` at 1.0 mW at full load, 10 mW of SRAM an
-engine. At 1.10 GHz the signed-off engine drops 0.33% and the top, fed from
-the bumps, 2.44% on VDD and 2.47% on VSS, 2.80% in all at the worst engine
-cell. The top's drop is set by the engines' M6 straps between the M7 stacks
-over the SRAM columns and the middle of each engine rather than by the bump
-pitch (a 43.2 um array read 2.51%). The current grows with the clock, so at
-1.14 GHz the same grid drops 2.50% and 2.53% in the top and 2.87% in all.
-These figures rest on the SRAM powers above and are estimates.
+engine. At 1.10 GHz the signed-off engine drops 0.35% and the top, fed from
+the bumps, 1.70% on VDD and 1.94% on VSS, 2.04% in all at the worst engine
+cell. At 1.14 GHz the same grid drops 1.74% and 2.00% in the top. With M7
+only over the SRAM columns, an earlier grid dropped 2.53% on VSS at
+1.14 GHz, most of it along the engines' M6 straps to the middle of each
+engine. These figures rest on the SRAM powers above and are estimates.
 
 Cells, Vt and ECO
 -----------------
@@ -993,6 +1006,12 @@ that the estimate did not count. Six engines come nearest 241,000 cells
 412.5 Mtones/s at 1.10 GHz and 427.5 Mtones/s at 1.14 GHz, and the
 floorplan below is derived for six engines. Neither the engine nor the top
 is padded or cut to reach a size.
+
+The requirements' size of about 241,000 cells is the estimate for eight
+engines (8 x 28,000 + 17,000). As built at six engines, the netlists
+synthesize to 43,147 engine cells and 15,084 of the top's own, and the
+routed layouts place 52,623 cells in each engine and 30,374 of the top's
+own (sign-off runs of commit 2d2e8d0).
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
