@@ -688,10 +688,10 @@ The design is full scan with muxed-D flops (SDFHx1, whose only output is
 inverted). The reset synchronizers are the only unscanned flops. The clock
 gates' test enable is ``scan_en``, so every gated register shifts. Chains
 are stitched by location after a first placement, four in each engine and
-six in the top's strip. In the top, a chain takes the flops of one clock
-gate in a run, with the runs in the order of their place along the strip,
-because a hop between two gates' branches is a hold path across their skew, so ``SCAN_CHAINS = 4 x NUM_ENGINES + 6`` (30 with
-six engines). No chain crosses a partition boundary or changes clock, so
+six in the top's strip, so ``SCAN_CHAINS = 4 x NUM_ENGINES + 6`` (30 with
+six engines). In the top, a chain takes the flops of one clock gate in a
+run, with the runs in the order of their place along the strip, because a
+hop between two gates' branches is a hold path across their skew. No chain crosses a partition boundary or changes clock, so
 the register block's ``pclk`` flops have a chain of their own among the
 top's six (chain 24 with six engines). No chain ends on a synchronizer's first stage. ``test_mode`` is
 held at 1 throughout scan test.
