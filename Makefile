@@ -116,10 +116,11 @@ eco-checks:
 	exit $$status
 
 # every level from the checkout to GDS, the ECO revision included, the
-# sign-off command on each, then the own checks; a failing step does not
-# stop the later ones
+# sign-off command on each, then the own checks
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_STEPS := $(BUILD)/signoff_steps
 
 .PHONY: signoff signoff-engine signoff-top signoff-engine-eco signoff-top-eco
 signoff-engine: layout-engine engine-abstract
@@ -134,9 +135,55 @@ signoff-engine-eco: eco-engine
 signoff-top-eco: eco-top
 	$(SIGNOFF) run signoff/fsd_top_eco.toml -j $(SIGNOFF_JOBS) --record
 
+# Each step keeps its exit status in NAME.rc and its output in NAME.log. A
+# failed step stops only the steps that need its result, and two steps run
+# side by side, since a sign-off run leaves most of the machine idle.
+STEP_layout-engine := $(SUBMAKE) -j1 layout-engine engine-abstract
+STEP_layout-top := $(SUBMAKE) -j1 layout-top
+STEP_eco-engine := $(SUBMAKE) -j1 eco-engine
+STEP_eco-top := $(SUBMAKE) -j1 eco-top
+STEP_run-engine := $(SIGNOFF) run signoff/fsd_engine.toml -j $(SIGNOFF_JOBS) --record
+STEP_run-top := $(SIGNOFF) run signoff/fsd_top.toml -j $(SIGNOFF_JOBS) --record
+STEP_run-engine-eco := $(SIGNOFF) run signoff/fsd_engine_eco.toml -j $(SIGNOFF_JOBS) --record
+STEP_run-top-eco := $(SIGNOFF) run signoff/fsd_top_eco.toml -j $(SIGNOFF_JOBS) --record
+STEP_own-checks := $(SUBMAKE) -j1 own-checks
+STEP_eco-checks := $(SUBMAKE) -j1 eco-checks
+
+$(SIGNOFF_STEPS)/layout-top.rc $(SIGNOFF_STEPS)/eco-engine.rc $(SIGNOFF_STEPS)/run-engine.rc: \
+    $(SIGNOFF_STEPS)/layout-engine.rc
+$(SIGNOFF_STEPS)/eco-top.rc: $(SIGNOFF_STEPS)/layout-top.rc $(SIGNOFF_STEPS)/eco-engine.rc
+# the top's run reads the engine's verdict
+$(SIGNOFF_STEPS)/run-top.rc: $(SIGNOFF_STEPS)/layout-top.rc $(SIGNOFF_STEPS)/run-engine.rc
+$(SIGNOFF_STEPS)/run-engine-eco.rc: $(SIGNOFF_STEPS)/eco-engine.rc
+$(SIGNOFF_STEPS)/run-top-eco.rc: $(SIGNOFF_STEPS)/eco-top.rc $(SIGNOFF_STEPS)/run-engine-eco.rc
+$(SIGNOFF_STEPS)/own-checks.rc: $(SIGNOFF_STEPS)/run-engine.rc $(SIGNOFF_STEPS)/run-top.rc
+$(SIGNOFF_STEPS)/eco-checks.rc: $(SIGNOFF_STEPS)/run-engine-eco.rc $(SIGNOFF_STEPS)/run-top-eco.rc
+
+# a sign-off run that fails still leaves its reports, so the own checks on
+# them go on; a failed layout or ECO round stops what is built from it
+$(SIGNOFF_STEPS)/%.rc:
+	@mkdir -p $(@D)
+	@for need in $(filter %layout-engine.rc %layout-top.rc %eco-engine.rc %eco-top.rc,$^); do \
+	    if [ "$$(cat $$need)" != 0 ]; then echo "$*: not run, $$(basename $$need .rc) failed"; echo 1 > $@; exit 0; fi; done; \
+	echo "$*: started $$(date -u +%H:%M:%S)"; \
+	$(STEP_$*) > $(@D)/$*.log 2>&1; echo $$? > $@; \
+	echo "$*: exit $$(cat $@) at $$(date -u +%H:%M:%S)"; tail -3 $(@D)/$*.log
+
+SIGNOFF_ORDER := run-top-eco run-top run-engine-eco run-engine own-checks eco-checks
+
 signoff:
-	status=0; for step in signoff-engine signoff-top own-checks signoff-engine-eco signoff-top-eco eco-checks; do \
-	    $(SUBMAKE) $$step || { echo "make signoff: $$step failed" >&2; status=1; }; done; \
+	rm -rf $(SIGNOFF_STEPS)
+	$(SUBMAKE) -j $(SIGNOFF_PARALLEL) $(addprefix $(SIGNOFF_STEPS)/,$(addsuffix .rc,$(SIGNOFF_ORDER)))
+	status=0; for rc in $(SIGNOFF_STEPS)/*.rc; do \
+	    [ "$$(cat $$rc)" = 0 ] || { echo "make signoff: $$(basename $$rc .rc) failed" >&2; status=1; }; done; \
+	exit $$status
+
+# the release bars on every configuration, beside the whole runs' reports
+.PHONY: release-runs
+release-runs:
+	status=0; for config in fsd_engine fsd_top fsd_engine_eco fsd_top_eco; do \
+	    $(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$config.release \
+	        > $(BUILD)/signoff/$$config.release.log 2>&1 || status=1; tail -3 $(BUILD)/signoff/$$config.release.log; done; \
 	exit $$status
 
 # engine unit test, every run of tb/engine_runs.txt
@@ -170,8 +217,24 @@ cp $(BUILD)/signoff/$(4)/ir/VSS.log $(1)/reports/ir_VSS.log
 cp $(BUILD)/signoff/$(4)/report.json $(1)/reports/signoff.json
 endef
 
+# a sign-off run that is missing is made here; one that fails still
+# leaves the reports that the hand-off collects
+SIGNOFF_REPORTS := $(foreach config,fsd_engine fsd_top fsd_engine_eco fsd_top_eco,$(BUILD)/signoff/$(config)/report.json)
+
+$(BUILD)/signoff/fsd_engine/report.json: $(ENGINE_LAYOUT)/final/fsd_engine.def $(ENGINE_VIEW_FILES)
+	$(SIGNOFF) run signoff/fsd_engine.toml -j $(SIGNOFF_JOBS) --record || test -f $@
+
+$(BUILD)/signoff/fsd_top/report.json: $(TOP_LAYOUT)/final/fsd_top.def $(BUILD)/signoff/fsd_engine/report.json
+	$(SIGNOFF) run signoff/fsd_top.toml -j $(SIGNOFF_JOBS) --record || test -f $@
+
+$(BUILD)/signoff/fsd_engine_eco/report.json: $(ECO_ENGINE)/final/fsd_engine.def $(ECO_ENGINE_VIEW_FILES)
+	$(SIGNOFF) run signoff/fsd_engine_eco.toml -j $(SIGNOFF_JOBS) --record || test -f $@
+
+$(BUILD)/signoff/fsd_top_eco/report.json: $(ECO_TOP)/final/fsd_top.def $(BUILD)/signoff/fsd_engine_eco/report.json
+	$(SIGNOFF) run signoff/fsd_top_eco.toml -j $(SIGNOFF_JOBS) --record || test -f $@
+
 .PHONY: handoff
-handoff:
+handoff: $(SIGNOFF_REPORTS) $(ENGINE_VIEW_FILES) $(ECO_ENGINE_VIEW_FILES) $(ECO_ENGINE)/touched.txt $(ECO_TOP)/touched.txt
 	$(call handoff_level,$(HANDOFF)/base/fsd_engine,fsd_engine,$(ENGINE_FINISH),fsd_engine)
 	cp $(ENGINE_LAYOUT)/final/fsd_engine.gds $(ENGINE_VIEW_FILES) $(HANDOFF)/base/fsd_engine/
 	$(call handoff_level,$(HANDOFF)/base/fsd_top,fsd_top,$(TOP_LAYOUT)/finish,fsd_top)

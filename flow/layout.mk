@@ -28,10 +28,11 @@ ENGINE_VIEW_FILES := $(ENGINE_VIEWS)/fsd_engine.lef $(foreach corner,$(VIEW_CORN
 # input has a checksum file that is rewritten only when the sum differs.
 layout_sums = $(foreach file,$(1),$(LAYOUT_SUMS)/$(file).sum)
 
+# Steps of make signoff run side by side and check the same sums, so each
+# writes its own temporary file and replaces the sum by a rename.
 $(LAYOUT_SUMS)/%.sum: % layout-force
 	@mkdir -p $(@D)
-	@sha1sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha1sum $< > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 .PHONY: layout-force
 layout-force:
@@ -69,8 +70,8 @@ LAYOUT_FILES_$(1)_$(3) := $(LAYOUT_COMMON) flow/$(3).tcl flow/settings/$(2).tcl 
 # when it is pointed at another file
 $(LAYOUT_SUMS)/$(1)/$(3).inputs: layout-force
 	@mkdir -p $$(@D)
-	@echo '$$(LAYOUT_FILES_$(1)_$(3)) $(PNR)' > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@echo '$$(LAYOUT_FILES_$(1)_$(3)) $(PNR)' > $$@.$$$$$$$$; \
+	    if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 
 $(BUILD)/$(1)/$(3)/$(2).odb: $$(call layout_sums,$$(LAYOUT_FILES_$(1)_$(3))) $(LAYOUT_SUMS)/$(1)/$(3).inputs
 	$$(if $(PNR),,$$(error PNR is not set: the tools include names the place-and-route command))
