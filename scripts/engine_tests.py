@@ -2,11 +2,12 @@
 """Build the engine unit test in Verilator and run every line of tb/engine_runs.txt."""
 
 import json
+import os
 import pathlib
 import subprocess
 import sys
 
-BUILD = pathlib.Path("build/tb/engine")
+BUILD = pathlib.Path(os.environ.get("BUILD", "build")) / "tb" / "engine"
 MODELS = ["rtl/models/fakeram7_64x256.sv", "rtl/models/fakeram7_128x64.sv",
           "rtl/models/ICGx1_ASAP7_75t_R.sv"]
 
