@@ -178,18 +178,23 @@ signoff:
 	    [ "$$(cat $$rc)" = 0 ] || { echo "make signoff: $$(basename $$rc .rc) failed" >&2; status=1; }; done; \
 	exit $$status
 
-# the release bars on every configuration, beside the whole runs' reports
-.PHONY: release-runs
+# the release bars on every configuration, beside the whole runs' reports,
+# the tops first since they take longest
+RELEASE_CONFIGS := fsd_top fsd_top_eco fsd_engine fsd_engine_eco
+
+.PHONY: release-runs $(addprefix release-,$(RELEASE_CONFIGS))
 release-runs:
-	status=0; for config in fsd_engine fsd_top fsd_engine_eco fsd_top_eco; do \
-	    $(SIGNOFF) run signoff/$$config.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$config.release \
-	        > $(BUILD)/signoff/$$config.release.log 2>&1 || status=1; tail -3 $(BUILD)/signoff/$$config.release.log; done; \
-	exit $$status
+	$(SUBMAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix release-,$(RELEASE_CONFIGS))
+
+$(addprefix release-,$(RELEASE_CONFIGS)): release-%:
+	mkdir -p $(BUILD)/signoff
+	$(SIGNOFF) run signoff/$*.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.release \
+	    > $(BUILD)/signoff/$*.release.log 2>&1; status=$$?; tail -3 $(BUILD)/signoff/$*.release.log; exit $$status
 
 # engine unit test, every run of tb/engine_runs.txt
 .PHONY: engine-test
 engine-test:
-	$(PYTHON) scripts/engine_tests.py
+	BUILD=$(BUILD) $(PYTHON) scripts/engine_tests.py
 
 # continuous integration
 .PHONY: ci
