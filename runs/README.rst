@@ -270,12 +270,52 @@ capacity. The commit is the one whose files made the run.
      - 0
      - 5,438
      - 2d2e8d0
+   * - release, clean checkout
+     - engine
+     - sign-off
+     - +21.0
+     - 0
+     - +9.2
+     - n/a
+     - 0
+     - 8,677
+     - 56013ee
+   * - release, clean checkout
+     - top
+     - sign-off
+     - +48.3
+     - 0
+     - +11.4
+     - 533
+     - 0
+     - 5,431
+     - 56013ee
+   * - release ECO, 0.877 ns
+     - engine
+     - sign-off
+     - +14.2
+     - 0
+     - +9.0
+     - n/a
+     - 0
+     - 8,678
+     - 56013ee
+   * - release ECO, 0.877 ns
+     - top
+     - sign-off
+     - +31.2
+     - 0
+     - +15.4
+     - n/a
+     - 0
+     - 5,438
+     - 56013ee
 
 The records of these runs are ``first_synthesis.rst``,
 ``eight_engine_placement.rst``, ``six_engine_placement.rst``,
 ``engine_first_route.rst``, ``engine_signoff.rst``,
 ``top_first_route.rst``, ``top_signoff.rst``, ``output_load_rebuild.rst``,
-``eco_1140.rst`` and ``closure_rebuild.rst``. The closure rows' overflow is
+``eco_1140.rst``, ``closure_rebuild.rst`` and ``release_1_0.rst``. The closure rows' overflow is
 the top's marker count of the global-route report. From the clock tree on, hold is the worse of SS
 and FF, overflow counts edges over the router's adjusted capacity, and DRC
 is the router's marker count or, for a sign-off run, the deck's.

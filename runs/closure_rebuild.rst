@@ -194,4 +194,5 @@ row fsd_top_eco:ir:drop/VSS: remove the row``). Its frozen check passed,
 since this round changed cells. Both rows were removed, and a second whole
 run was started but had not ended when these records were written. The
 own checks, flat timing and the ECO equivalence proof of this rebuild were
-not run.
+not run. All of them ran, and every sign-off run passed, in the release
+run from a clean checkout (``release_1_0.rst``).
