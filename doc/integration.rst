@@ -5,14 +5,16 @@ Pindus-FSD is delivered as the hardened top ``fsd_top`` with six copies of
 the hardened partition ``fsd_engine`` inside it, in two revisions with the
 same pins, outline and power grid. The base revision is signed off at
 1.10 GHz (0.909 ns) and the ECO revision at 1.14 GHz (0.877 ns). The chip
-takes one of them, and either fits the same place on the floorplan.
+takes one of them, and either fits the same place on the floorplan. The
+figures below come from the release run (commit 56013ee).
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both revisions from the routed
-layouts and their sign-off runs into ``build/handoff/base`` and
-``build/handoff/eco``, one folder a level.
+``make handoff`` collects the views of both revisions into
+``build/handoff/base`` and ``build/handoff/eco``, one folder a level. It
+builds through make whatever is missing (layouts, ECO rounds and sign-off
+runs), and a sign-off run that fails still hands on its reports.
 
 .. list-table::
    :header-rows: 1
@@ -28,62 +30,214 @@ layouts and their sign-off runs into ``build/handoff/base`` and
      - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
    * - constraints
      - ``NAME_func.sdc``, ``NAME_shift.sdc``, as sign-off read them
-   * - engine abstract
+   * - engine abstract, each revision
      - ``fsd_engine.lef``, ``fsd_engine_slow.lib``,
        ``fsd_engine_typical.lib``, ``fsd_engine_fast.lib``
    * - reports
      - setup and hold at SS, TT and FF in each mode, static IR drop on VDD
-       and VSS, and the sign-off report
+       and VSS, and the sign-off report (``reports/signoff.json``)
    * - ECO revision only
      - the round script and its settings, and ``touched.txt`` with the
        touched-instance count
 
+The engine's Liberty views are written from its routed database with
+extracted wires, one corner in each session and from constraints without
+a driving cell on the inputs, so the fast view carries the fast corner's
+clock-to-output and hold at the top is judged on it.
+
 The SRAMs (``fakeram7_64x256`` and ``fakeram7_128x64``) have a typical
 Liberty view only, which serves every corner with 10% derates. Their
-delays, power and the IR drop that rests on it are therefore estimates,
+delays, power and the IR drop that rests on them are therefore estimates,
 and the chip must time the block again once characterized views exist.
 
-Placement
----------
+Outline and pins
+----------------
 
-The top is 635.790 x 317.895 um, with its long south edge against the
-inner-receiver data spine. The R load, received-vector and LLR ports lie
-on the south edge in the spine's order, and ``clk``, ``pclk``, the resets,
-the APB ports and the scan ports lie on the west edge. The pin order is
-given in the Pindus-FSD interface (Top ports). The block routes signals on
-M1 to M7, and its supply straps on M8 and M9 cover the whole die, with the
-supply pins on M9.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 632.736 x 316.368 um, origin at the south-west corner
+   * - engines
+     - six of 196.128 x 124.74 um in two rows of three, all R0, engine 0
+       at (10.176, 44.736) um, pitch 208.128 um across and 136.704 um up
+   * - signal layers
+     - M1 to M7 (the engines M1 to M6)
+   * - supply layers
+     - M8 and M9 straps over the whole die; the supply pins are the M9
+       straps, 1.6 um wide, one of each net every 10.8 um
+
+The three streams are on the south edge, on M5 at a pitch of 0.48 um, in
+the order of the receiver spine's port lists, each bus in one group and
+bit 0 first from the west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - south edge group
+     - pins
+     - x range (um)
+   * - R load, ``s_rld_tdata[0]`` to ``s_rld_tlast``
+     - 259
+     - 161.34 to 285.18
+   * - received vectors, ``s_rxv_tdata[0]`` to ``s_rxv_tlast``
+     - 131
+     - 285.66 to 348.06
+   * - LLR output, ``m_llr_tdata[0]`` to ``m_llr_tlast``
+     - 195
+     - 348.54 to 441.66
+
+The west edge holds 154 pins on M4 at a pitch of 0.24 um beside the strip,
+from south to north: the APB ports (y 2.508 to 23.388 um), ``pclk``,
+``presetn``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``,
+then ``rst_n`` and ``clk`` at the top of the group (y 39.228 um). The
+exact place of every pin is in the DEF.
 
 Power
 -----
 
-The block is specified for flip-chip bumps on M9 in a checkerboard of
-12 x 6 bumps on a 54 um pitch, VDD and VSS alternating, the first VDD bump
-centered at (19.28, 23.95) um from the block's origin. The static IR drop
-of 3% a rail is shared as 2.5% for the top's grid and 0.5% inside each
-engine. Another bump array, or a feed through a chip grid, needs a new
-drop analysis at the block's current.
+The block is fed from flip-chip bumps on M9 in a checkerboard of 12 x 6
+bumps on a 54 um pitch, VDD where the column and row numbers add up to an
+even number. Bump centers lie at x = 16.58 + 54 c um (c = 0 to 11) and
+y = 23.184 + 54 r um (r = 0 to 5). Each 16 um pad lands on the M9 strap of
+its own net, 2.7 um east of its center for VDD and 2.7 um west for VSS.
+Another bump array, or a feed through a chip grid, needs a new drop
+analysis at the block's current.
+
+The static IR drop of 3% a rail is shared as 2.5% for the top's grid and
+0.5% inside each engine, so the two levels' drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - static IR drop
+     - 1.10 GHz
+     - 1.14 GHz
+   * - engine, on its own pins
+     - 0.35%
+     - 0.36%
+   * - top grid, VDD and VSS
+     - 1.70%, 1.94%
+     - 1.74%, 2.00%
+   * - worst engine cell, both levels
+     - 2.04%
+     - 2.10%
+
+Each ``fakeram7_64x256`` is taken at 2.0 mW and each ``fakeram7_128x64`` at
+1.0 mW, so these drops are estimates.
 
 Clocks and timing
 -----------------
 
-``clk`` and ``pclk`` are asynchronous to each other. Each input and output
-budget in the Pindus-FSD interface (Top ports) is a share of its clock's
-period, counted from the mean arrival of the clock at the port registers.
-The chip's clock tree must deliver ``clk`` at the block's pin so that
-this arrival matches the neighbors' registers within their own budgets.
-In ``shift`` both clocks run at 100 MHz, and the scan ports take 30% of
-the period.
+``clk`` and ``pclk`` are asynchronous to each other. ``clk`` enters on the
+west edge, runs on a trunk to the strip and is balanced to the six engine
+clock pins and the strip's registers, allowing for each engine's own
+insertion delay. ``pclk`` serves only the register block at the strip's west
+end.
 
-Resets and test
----------------
+.. list-table::
+   :header-rows: 1
 
-``rst_n`` and ``presetn`` are asynchronous at the pins and are synchronized
-inside the block for assertion and release. Their minimum lengths (16
-``clk`` cycles and 8 ``pclk`` cycles) and the restart rules of the sources
-are given in the Pindus-FSD specification (Resets). The R source, the
-received-vector source and the LLR sink must be reset with ``rst_n``.
+   * - clock figure (SS, both revisions, since the ECO keeps the tree)
+     - value
+   * - ``clk`` insertion delay at the top's registers
+     - 586 ps
+   * - skew at the top's registers
+     - 37.9 ps
+   * - skew at the port registers
+     - 26.4 ps
+   * - engine insertion delay, SS, TT, FF
+     - 240, 180 and 147 ps
 
-The block has 30 scan chains, four in each engine and six in the top, with
-``scan_en`` as the shift enable. ``test_mode`` is held at 1 throughout scan
-test. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+Each input and output budget is a share of its clock's period, counted
+from the mean arrival of the clock at the port registers, and every
+minimum delay is 0. The chip's clock tree must deliver ``clk`` at the pin so
+that this arrival meets the neighbors' registers within their own
+budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget outside the block
+     - at 0.909 ns
+     - at 0.877 ns
+   * - R load
+     - 50% of ``clk``
+     - 454.5 ps
+     - 438.5 ps
+   * - received vectors
+     - 45% of ``clk``
+     - 409.1 ps
+     - 394.7 ps
+   * - LLR output
+     - 40% of ``clk``
+     - 363.6 ps
+     - 350.8 ps
+   * - APB
+     - 40% of ``pclk``
+     - 2.0 ns
+     - 2.0 ns
+   * - scan ports, ``shift`` only
+     - 30% of 10 ns
+     - 3.0 ns
+     - 3.0 ns
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low, asynchronous at the pins, and
+synchronized inside the block for assertion and release. ``rst_n`` must be
+held for at least 16 ``clk`` cycles and ``presetn`` for at least 8
+``pclk`` cycles. After ``rst_n`` is released the configuration is sent
+again from the register block to the core, and ``s_rld_tready`` and
+``s_rxv_tready`` rise only once that transfer is done and every engine is
+ready. After ``presetn`` the registers' reset values are sent to the core.
+Either reset alone leaves the other domain usable. The R source, the
+received-vector source and the LLR sink must be reset with ``rst_n``, and
+both input streams start again with the first beat of a new tile. The
+rules in full are in the Pindus-FSD specification (Resets).
+
+Test
+----
+
+The design is full scan with muxed-D flops. ``test_mode`` is held at 1
+throughout scan test, and ``scan_en`` is the shift enable and the clock
+gates' test enable. Shift runs at 100 MHz on both clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - owner
+     - clock
+     - flops each
+     - inverted
+   * - 0 to 23, four an engine (``4e`` to ``4e+3`` for engine ``e``)
+     - engines
+     - ``clk``
+     - 2,999
+     - yes
+   * - 24
+     - register block
+     - ``pclk``
+     - 91
+     - yes
+   * - 25 and 27
+     - top strip
+     - ``clk``
+     - 1,703
+     - yes
+   * - 26, 28 and 29
+     - top strip
+     - ``clk``
+     - 1,704
+     - no
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. SDFHx1 has an
+inverted output only, so whether a chain inverts depends on the flops and
+inverters along it. The table gives what the scan shift simulation of the
+routed netlists found. The 16 reset synchronizer flops are not scanned. The
+longest chain shifts in about 30 us at 100 MHz.

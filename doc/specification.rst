@@ -926,8 +926,9 @@ The engine's tree is built on M5 from BUFx12f and BUFx16f LVT buffers
 under a BUFx24 root, with a skew target of 30 ps. Each SRAM has a clock
 gate of its own that is a sink of the register tree, so the SRAMs are
 balanced with the flops around them instead of forming a macro tree of
-their own. The routed engine has an insertion delay of 239 ps at SS, 178 ps
-at TT and 145 ps at FF, 26 ps of skew and a clock slew of 30 ps at TT.
+their own. In the release run the routed engine has an insertion delay of
+240 ps at SS, 180 ps at TT and 147 ps at FF, 28 ps of skew and a clock slew
+of at most 32 ps.
 
 The top's ``clk`` enters on the west edge, runs on a trunk to the die
 center and is balanced to the six engine clock pins and the strip's
@@ -966,7 +967,8 @@ power sources. For the analysis each ``fakeram7_64x256`` is taken at 2.0 mW
 and each ``fakeram7_128x64`` at 1.0 mW at full load, 10 mW of SRAM an
 engine. At 1.10 GHz the signed-off engine drops 0.35% and the top, fed from
 the bumps, 1.70% on VDD and 1.94% on VSS, 2.04% in all at the worst engine
-cell. At 1.14 GHz the same grid drops 1.74% and 2.00% in the top. With M7
+cell. At 1.14 GHz the same grid drops 1.74% and 2.00% in the top, 2.10% in all at
+the worst engine cell. With M7
 only over the SRAM columns, an earlier grid dropped 2.53% on VSS at
 1.14 GHz, most of it along the engines' M6 straps to the middle of each
 engine. These figures rest on the SRAM powers above and are estimates.
@@ -1011,7 +1013,7 @@ The requirements' size of about 241,000 cells is the estimate for eight
 engines (8 x 28,000 + 17,000). As built at six engines, the netlists
 synthesize to 43,147 engine cells and 15,084 of the top's own, and the
 routed layouts place 52,623 cells in each engine and 30,374 of the top's
-own (sign-off runs of commit 2d2e8d0).
+own (sign-off runs of commit 56013ee, the release).
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
