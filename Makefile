@@ -121,19 +121,20 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_STEPS := $(BUILD)/signoff_steps
+signoff_run = $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record
 
 .PHONY: signoff signoff-engine signoff-top signoff-engine-eco signoff-top-eco
 signoff-engine: layout-engine engine-abstract
-	$(SIGNOFF) run signoff/fsd_engine.toml -j $(SIGNOFF_JOBS) --record
+	$(call signoff_run,fsd_engine)
 
 signoff-top: layout-top
-	$(SIGNOFF) run signoff/fsd_top.toml -j $(SIGNOFF_JOBS) --record
+	$(call signoff_run,fsd_top)
 
 signoff-engine-eco: eco-engine
-	$(SIGNOFF) run signoff/fsd_engine_eco.toml -j $(SIGNOFF_JOBS) --record
+	$(call signoff_run,fsd_engine_eco)
 
 signoff-top-eco: eco-top
-	$(SIGNOFF) run signoff/fsd_top_eco.toml -j $(SIGNOFF_JOBS) --record
+	$(call signoff_run,fsd_top_eco)
 
 # Each step keeps its exit status in NAME.rc and its output in NAME.log. A
 # failed step stops only the steps that need its result, and two steps run
@@ -142,10 +143,10 @@ STEP_layout-engine := $(SUBMAKE) -j1 layout-engine engine-abstract
 STEP_layout-top := $(SUBMAKE) -j1 layout-top
 STEP_eco-engine := $(SUBMAKE) -j1 eco-engine
 STEP_eco-top := $(SUBMAKE) -j1 eco-top
-STEP_run-engine := $(SIGNOFF) run signoff/fsd_engine.toml -j $(SIGNOFF_JOBS) --record
-STEP_run-top := $(SIGNOFF) run signoff/fsd_top.toml -j $(SIGNOFF_JOBS) --record
-STEP_run-engine-eco := $(SIGNOFF) run signoff/fsd_engine_eco.toml -j $(SIGNOFF_JOBS) --record
-STEP_run-top-eco := $(SIGNOFF) run signoff/fsd_top_eco.toml -j $(SIGNOFF_JOBS) --record
+STEP_run-engine := $(call signoff_run,fsd_engine)
+STEP_run-top := $(call signoff_run,fsd_top)
+STEP_run-engine-eco := $(call signoff_run,fsd_engine_eco)
+STEP_run-top-eco := $(call signoff_run,fsd_top_eco)
 STEP_own-checks := $(SUBMAKE) -j1 own-checks
 STEP_eco-checks := $(SUBMAKE) -j1 eco-checks
 
@@ -227,16 +228,16 @@ endef
 SIGNOFF_REPORTS := $(foreach config,fsd_engine fsd_top fsd_engine_eco fsd_top_eco,$(BUILD)/signoff/$(config)/report.json)
 
 $(BUILD)/signoff/fsd_engine/report.json: $(ENGINE_LAYOUT)/final/fsd_engine.def $(ENGINE_VIEW_FILES)
-	$(SIGNOFF) run signoff/fsd_engine.toml -j $(SIGNOFF_JOBS) --record || test -f $@
+	$(call signoff_run,fsd_engine) || test -f $@
 
 $(BUILD)/signoff/fsd_top/report.json: $(TOP_LAYOUT)/final/fsd_top.def $(BUILD)/signoff/fsd_engine/report.json
-	$(SIGNOFF) run signoff/fsd_top.toml -j $(SIGNOFF_JOBS) --record || test -f $@
+	$(call signoff_run,fsd_top) || test -f $@
 
 $(BUILD)/signoff/fsd_engine_eco/report.json: $(ECO_ENGINE)/final/fsd_engine.def $(ECO_ENGINE_VIEW_FILES)
-	$(SIGNOFF) run signoff/fsd_engine_eco.toml -j $(SIGNOFF_JOBS) --record || test -f $@
+	$(call signoff_run,fsd_engine_eco) || test -f $@
 
 $(BUILD)/signoff/fsd_top_eco/report.json: $(ECO_TOP)/final/fsd_top.def $(BUILD)/signoff/fsd_engine_eco/report.json
-	$(SIGNOFF) run signoff/fsd_top_eco.toml -j $(SIGNOFF_JOBS) --record || test -f $@
+	$(call signoff_run,fsd_top_eco) || test -f $@
 
 .PHONY: handoff
 handoff: $(SIGNOFF_REPORTS) $(ENGINE_VIEW_FILES) $(ECO_ENGINE_VIEW_FILES) $(ECO_ENGINE)/touched.txt $(ECO_TOP)/touched.txt
