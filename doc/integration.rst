@@ -66,8 +66,10 @@ Outline and pins
    * - signal layers
      - M1 to M7 (the engines M1 to M6)
    * - supply layers
-     - M8 and M9 straps over the whole die; the supply pins are the M9
-       straps, 1.6 um wide, one of each net every 10.8 um
+     - M8 and M9 straps over the whole die, and M7 straps across each
+       engine every 5.4 um
+   * - supply pins
+     - the M9 straps, 1.6 um wide, one of each net every 10.8 um
 
 The three streams are on the south edge, on M5 at a pitch of 0.48 um, in
 the order of the receiver spine's port lists, each bus in one group and
