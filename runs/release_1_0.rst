@@ -174,11 +174,29 @@ started by hand as soon as room was free, with the commands that
      - SIGNOFF PASS, 29 passed, the record check compared with
        ``runs/signoff.csv`` and passed
    * - ``fsd_engine_eco``
-     - not ended when this record was written
+     - SIGNOFF PASS, 30 passed, the record check passed
    * - ``fsd_top``
-     - not ended when this record was written
+     - SIGNOFF PASS, 30 passed, the record check passed (second attempt)
    * - ``fsd_top_eco``
-     - not ended when this record was written
+     - SIGNOFF PASS, 31 passed, the frozen and record checks passed
+
+The first release run of ``fsd_top`` was killed by the kernel for want of
+memory (exit 137) after its placement check, at 07:33, while it ran beside
+``fsd_top_eco``'s and ``fsd_engine_eco``'s release runs: three sign-off runs
+side by side need more than the machine's 48 GB, which is why
+``make signoff`` and ``make release-runs`` run two at a time. It was
+started again at 07:36 beside ``fsd_top_eco``'s alone.
+
+Hand-off
+--------
+
+``make handoff`` in the same checkout found every layout, ECO round and
+sign-off run up to date, built nothing and collected 114 files (2.8 GB)
+into ``build/handoff`` in 14 s: for each level and revision the GDS, DEF
+and database, both netlists, SPEF at SS, TT and FF, the SDC of both modes,
+setup and hold reports at each corner in each mode, both IR reports and
+the sign-off report, the engine's LEF and three Liberty views for each
+revision, and the ECO scripts with their touched-instance counts.
 
 Not done in this run
 --------------------
@@ -188,5 +206,6 @@ change CI, the ``release-runs`` target, the engine unit test's build
 folder, documents and run records; none of them is an input of synthesis,
 a layout, an ECO round or a sign-off run. The top still starts detailed
 routing with 533 global-route markers (``signoff/pending``,
-``top-overflow``). The hand-off views were collected afterwards by
-``make handoff`` in the same checkout.
+``top-overflow``). CI's flow lane passed from a clean clone of the
+release's documents commit in 606 s, beside a release run; CI as a whole
+was not timed on an idle machine.
