@@ -9,53 +9,16 @@ set_wire_rc -clock -layer $clock_layer
 # Each sram has a clock gate of its own, which is a sink of the register
 # tree, so the srams stay on their nets and the tree reaches them through
 # their gates.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -no_gate_clones
-
-# Input port registers are clocked a little ahead of the mean, so that
-# their hold, which counts from the mean with the derates on the whole
-# insertion delay, takes fewer buffers.  Each of their clock gates moves up
-# the tree to the input of the buffer that drives it, and a buffer that is
-# left without load goes.
-if {[info exists early_port_gates]} {
-  lassign $early_port_gates levels patterns
-  set block [ord::get_db_block]
-  set gates {}
-  foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend gates $inst
-        break
-      }
-    }
-  }
-  set moved 0
-  foreach inst $gates {
-    set clock_pin [$inst findITerm CLK]
-    for {set level 0} {$level < $levels} {incr level} {
-      set net [$clock_pin getNet]
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-        break
-      }
-      set upstream [[$driver findITerm A] getNet]
-      $clock_pin disconnect
-      $clock_pin connect $upstream
-      if {[llength [$net getITerms]] == 1} {
-        [$driver findITerm A] disconnect
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-      }
-      incr moved
-    }
-  }
-  puts "$moved port clock gate levels moved"
+if {[info exists clock_trunk_cell]} {
+  set_routing_layers -signal [join $routing_layers -] -clock [join $clock_trunk_layers -]
+  source [file dirname [info script]]/clock_trunk.tcl
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -no_gate_clones -clk_nets $gated_nets
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -no_gate_clones -clk_nets $tap_nets
+} else {
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -no_gate_clones
 }
 
 # Port budgets count from the mean arrival at the registers, which exists

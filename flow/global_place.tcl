@@ -2,7 +2,10 @@ source [file dirname [info script]]/open.tcl
 set_routing_layers -signal [join $routing_layers -]
 set_global_routing_layer_adjustment [join $routing_layers -] $routing_adjustment
 
-global_placement -timing_driven -routability_driven -density $place_density
+if {![info exists place_options]} {
+  set place_options {-timing_driven -routability_driven}
+}
+global_placement {*}$place_options -density $place_density
 
 # A buffer beside each port keeps the long wires outside off the inner
 # nets, so a block's pins show one small load.  scan_en and the other wide

@@ -2,7 +2,11 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/open.tcl
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_layer
-set_routing_layers -signal [join $routing_layers -]
+if {[info exists clock_trunk_layers]} {
+  set_routing_layers -signal [join $routing_layers -] -clock [join $clock_trunk_layers -]
+} else {
+  set_routing_layers -signal [join $routing_layers -]
+}
 set_global_routing_layer_adjustment [join $routing_layers -] $routing_adjustment
 if {[info exists layer_adjustments]} {
   dict for {layer adjustment} $layer_adjustments {

@@ -91,30 +91,33 @@ set layer_adjustments {M2 0.15 M4 0.15 M6 0.15}
 # along the strip rather than packing under the middle column at 0.5, which
 # eases the horizontal layers there.
 set place_density 0.35
+# Timing-driven placement times the boundary with ideal clocks and left
+# 7,653 buffers on the engine buses, most of them on paths that the built
+# tree meets by over 100 ps, so the top places for wire length alone and
+# repairs after detailed placement and after the tree.
+set place_options {-routability_driven}
 # Routed setup came out from 4 ps under to 28 ps over the global-route
 # estimate, so repairs keep 10 ps in hand.
 set setup_margin 10
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 
 # clock tree
-# The tree is balanced against the insertion delay of the engines' timing
-# views.
+# A trunk of large buffers about 105 um apart, whose nets route on M6 and
+# M7, reaches a tap under each column (flow/clock_trunk.tcl).  The tree
+# below the taps is balanced against the insertion delay of the engines'
+# timing views.
+set clock_trunk_cell BUFx24_ASAP7_75t_L
+set clock_trunk_step 105
+set clock_trunk_layers {M6 M7}
 set clock_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
-# levels nearer the root, and the clock gates of the input port registers
-set early_port_gates {1 {u_rld_in.g_entry*.u_gate.u_icg u_rxv_in.g_entry*.u_gate.u_icg}}
 set port_buffer_cell BUFx4_ASAP7_75t_R
 # a net in the top's strip ended 0.6 ps over the 320 ps slew limit at SS
 set slew_margin 5
 set hold_margin 15
-# The strip's registers are clocked about 650 ps after the root, and the
-# derates on that unshared latency cost the port and engine paths up to
-# 85 ps of hold at the fast corner.  The default cap of buffers (20% of the
-# instances) stopped the repair 10 ps short, and 40% stopped it 1.5 ps short
-# once setup kept 10 ps in hand.
-set hold_options {-max_buffer_percent 60}
+set hold_options {}
 
 # routing and fill
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
