@@ -40,10 +40,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
 
 # scan enable
 # test_mode has no load in the RTL, so it takes no case analysis.
-if {$sdc_mode eq "shift"} {
-    # shift: scan_en selects the scan input of every flop and opens the clock gates
-    set_case_analysis 1 [get_ports scan_en]
-} elseif {$sdc_mode eq "func"} {
+# Shift mode leaves scan_en free, so that its assertion before the first
+# shift edge and its release before the capture edge are timed at the shift
+# period, into every scan flop and the clock gates' test enables.
+if {$sdc_mode eq "func"} {
     # func: scan_en is low in mission mode
     set_case_analysis 0 [get_ports scan_en]
 }

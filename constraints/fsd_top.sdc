@@ -42,10 +42,10 @@ set_timing_derate -late 1.05 -net_delay
 
 # scan enable
 # test_mode has no load in the RTL, so it takes no case analysis.
-if {$sdc_mode eq "shift"} {
-    # shift: scan_en selects the scan input of every flop and opens the clock gates
-    set_case_analysis 1 [get_ports scan_en]
-} elseif {$sdc_mode eq "func"} {
+# Shift mode leaves scan_en free, so that its assertion before the first
+# shift edge and its release before the capture edge are timed at the shift
+# period, into every scan flop and the clock gates' test enables.
+if {$sdc_mode eq "func"} {
     # func: scan_en is low in mission mode
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -107,6 +107,18 @@ if {$sdc_mode ne "shift"} {
     # scan_out is sampled only while shifting, so its setup at the
     # functional period is cut as well; hold stays
     set_false_path -setup -to [get_ports scan_out*]
+}
+if {$sdc_mode eq "shift"} {
+    # scan_en also reaches the register block's flops, which shift on pclk,
+    # so it is timed against pclk there as well
+    set_input_delay {*}$pclk_reference -add_delay -max [expr {0.30 * $pclk_period}] [get_ports scan_en]
+    set_input_delay {*}$pclk_reference -add_delay -min 0 [get_ports scan_en]
+    # Each register takes scan_en against its own clock.  The launch against
+    # the other clock is only the second input delay, not a crossing, so the
+    # crossing bound does not apply to it.
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
+    # the same for the launch against pclk into the clk registers
+    set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 if {$sdc_mode eq "free"} {
     # scan_en switches only between shift and capture, both at the shift
