@@ -56,6 +56,17 @@ foreach {kind delay} {setup max hold min} {
   set path [lindex [find_timing_paths -path_delay $delay -from [all_registers -clock_pins] -sort_by_slack -group_path_count 1] 0]
   puts $summary "${kind}_registers_wns_ps [format %.1f [get_property $path slack]]"
 }
+
+# scan enable into every scan flop and clock gate, timed in shift mode only
+if {$::env(SIGNOFF_MODE) eq "shift"} {
+  foreach {kind delay} {setup max hold min} {
+    set path [lindex [find_timing_paths -path_delay $delay -from [get_ports scan_en] -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} {
+      error "no timed path from scan_en in shift mode"
+    }
+    puts $summary "scan_en_${kind}_wns_ps [format %.1f [get_property $path slack]]"
+  }
+}
 close $summary
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $report_dir/${name}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} > $report_dir/${name}_hold.rpt
