@@ -99,6 +99,13 @@ foreach port [get_ports scan_*] {
 fsd_port_budget $clk_reference $clk_period 0.30 $clk_scan_ports
 fsd_port_budget $pclk_reference $pclk_period 0.30 $pclk_scan_ports
 fsd_port_budget $clk_reference $clk_period 0.30 test_mode
+if {$sdc_mode eq "shift"} {
+    # scan_en also reaches the register block's flops, which shift on pclk,
+    # and those paths keep the one core period that bounds every clk to pclk
+    # crossing, so the tester's launch of scan_en is budgeted at 5% of the
+    # shift period
+    fsd_port_budget $clk_reference $clk_period 0.05 scan_en
+}
 
 if {$sdc_mode ne "shift"} {
     # scan_in carries data only while shifting at 100 MHz, which the shift
@@ -107,18 +114,6 @@ if {$sdc_mode ne "shift"} {
     # scan_out is sampled only while shifting, so its setup at the
     # functional period is cut as well; hold stays
     set_false_path -setup -to [get_ports scan_out*]
-}
-if {$sdc_mode eq "shift"} {
-    # scan_en also reaches the register block's flops, which shift on pclk,
-    # so it is timed against pclk there as well
-    set_input_delay {*}$pclk_reference -add_delay -max [expr {0.30 * $pclk_period}] [get_ports scan_en]
-    set_input_delay {*}$pclk_reference -add_delay -min 0 [get_ports scan_en]
-    # Each register takes scan_en against its own clock.  The launch against
-    # the other clock is only the second input delay, not a crossing, so the
-    # crossing bound does not apply to it.
-    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks pclk]
-    # the same for the launch against pclk into the clk registers
-    set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
 }
 if {$sdc_mode eq "free"} {
     # scan_en switches only between shift and capture, both at the shift
