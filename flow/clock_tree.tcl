@@ -21,6 +21,36 @@ if {[info exists clock_trunk_cell]} {
     -max_skew $clock_max_skew -no_gate_clones
 }
 
+# Each engine's clock pin gets a few buffers after the tree, so that its
+# registers are not clocked ahead of the top's at the fast corner.
+if {[info exists engine_clock_delay]} {
+  set block [ord::get_db_block]
+  set south_row [expr {1 << 30}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set south_row [expr {min($south_row, [[$inst getBBox] yMin])}]
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set delayed 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] == $south_row ? "south" : "north"}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {[$box yMin] / double($dbu) - 2.0}]
+    set pin [get_pins "[string map {\\ {}} [$inst getName]]/clk"]
+    foreach cell [dict get $engine_clock_delay $row] {
+      insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+        -buffer_name engine_clock_delay -net_name engine_clock_delay
+      incr delayed
+    }
+  }
+  puts "$delayed engine clock delay buffers"
+}
+
 # Port budgets count from the mean arrival at the registers, which exists
 # only now, so the constraints are read again on the built tree.
 set ::clock_tree_built 1

@@ -82,11 +82,11 @@ set scan_gate_runs 1
 # placement
 set routing_layers {M2 M7}
 set routing_adjustment 0.25
-# Below M7 the top routes only in the strip and the channels, whose cells
-# fill about a fifth of the rows, so its horizontal layers keep less in
-# reserve.  The first build routed the strip without a fault where the
-# estimate ran to 120% of what the reserve of 0.25 leaves.
-set layer_adjustments {M2 0.15 M4 0.15 M6 0.15}
+# Below M7 the top routes only in the strip and the channels, so its
+# horizontal layers keep a small reserve.  Release 1.0 routed the strip
+# without a fault where the global estimate ran to 112% of what a reserve
+# of 0.15 leaves, that is to 95% of the tracks, so the reserve is 0.05.
+set layer_adjustments {M2 0.05 M4 0.05 M6 0.05}
 # The strip's own cells fill about a fifth of its rows.  At 0.35 they spread
 # along the strip rather than packing under the middle column at 0.5, which
 # eases the horizontal layers there.
@@ -102,17 +102,27 @@ set setup_margin 10
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 
 # clock tree
-# A trunk of large buffers about 105 um apart, whose nets route on M6 and
-# M7, reaches a tap under each column (flow/clock_trunk.tcl).  The tree
-# below the taps is balanced against the insertion delay of the engines'
-# timing views.
-set clock_trunk_cell BUFx24_ASAP7_75t_L
+# A trunk of buffers 105 um apart, on M6 and M7 at twice the width and
+# spacing, reaches a tap under each column (flow/clock_trunk.tcl).  The
+# trees below the taps are balanced against the insertion delay of the
+# engines' timing views.  BUFx16f stages were 24 ps faster over the 524 um
+# to the outer taps than BUFx24, whose own delay is larger.
+set clock_trunk_cell BUFx16f_ASAP7_75t_L
 set clock_trunk_step 105
 set clock_trunk_layers {M6 M7}
 set clock_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
+# Balanced at the slow corner, the engines' registers came 43 ps (south
+# row) and 22 ps (north row) ahead of the strip's at the fast corner, where
+# the engines' own trees are relatively faster, and that cost about 1,700
+# hold buffers on the LLR buses.  The north row's pins sit behind 137 um of
+# M7, whose delay does not shrink at the fast corner, so they need less.
+set engine_clock_delay {
+  south {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  north {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+}
 set port_buffer_cell BUFx4_ASAP7_75t_R
 # a net in the top's strip ended 0.6 ps over the 320 ps slew limit at SS
 set slew_margin 5
