@@ -105,7 +105,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_options
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -22,7 +22,7 @@ puts "before repair: setup [format %.1f [worst_slack -max]] ps, hold [format %.1
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$hold_options
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 check_placement -verbose

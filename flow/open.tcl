@@ -77,6 +77,18 @@ if {[llength $constraint_misses] > 0} {
 source $kit_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
+# Hold repair may use the kit's delay cells, which the dont-use patterns
+# keep from every other repair.
+proc repair_hold {} {
+  if {[info exists ::hold_delay_cells]} {
+    unset_dont_use $::hold_delay_cells
+  }
+  repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin {*}$::hold_options
+  if {[info exists ::hold_delay_cells]} {
+    set_dont_use $::hold_delay_cells
+  }
+}
+
 proc save_stage {} {
   write_db $::stage_dir/$::design.odb
   write_def $::stage_dir/$::design.def

@@ -128,6 +128,10 @@ set port_buffer_cell BUFx4_ASAP7_75t_R
 set slew_margin 5
 set hold_margin 15
 set hold_options {}
+# Hold repair pads the input ports, whose delay counts from the mean clock
+# arrival with the derates on all of it, by about 70 ps at the fast corner.
+# The kit's delay cells do that in half the cells that buffers take.
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing and fill
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
