@@ -238,3 +238,26 @@ flat-timing-test:
 	        $(PNR) scripts/flat_timing.tcl > $(FLAT_TEST)/func_SS.log 2>&1; then \
 	    echo "flat-timing-test: a setup uncertainty of 400 ps passed" >&2; exit 1; fi
 	grep '^FLAT FAIL func_SS' $(FLAT_TEST)/func_SS.log
+
+# clock arrival by register group at SS and FF, the worst hold paths at FF
+# with their shared latency, and the repair buffers by what they connect,
+# on the finished top
+TOP_CLOCK_REPORT := $(TOP_LAYOUT)/clock_report
+TOP_REPORT_ENV = DESIGN=fsd_top STAGE_DIR=$(TOP_CLOCK_REPORT) SETTINGS=flow/settings/fsd_top.tcl SDC=constraints/fsd_top.sdc \
+    INPUT_DB=$(TOP_LAYOUT)/finish/fsd_top.odb SPEF=$(TOP_LAYOUT)/finish/fsd_top.spef BLOCK_VIEWS=$(ENGINE_VIEWS) \
+    PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) SIGNOFF_MODE=func
+
+.PHONY: top-clock-report
+top-clock-report: $(TOP_LAYOUT)/finish/fsd_top.odb
+	rm -rf $(TOP_CLOCK_REPORT) && mkdir -p $(TOP_CLOCK_REPORT)
+	for corner in SS FF; do \
+	    $(TOP_REPORT_ENV) CORNER=$$corner REPORT=$(TOP_CLOCK_REPORT)/arrival_$$corner.txt \
+	    $(PNR) scripts/clock_report.tcl > $(TOP_CLOCK_REPORT)/arrival_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP_CLOCK_REPORT)/arrival_$$corner.log; exit 1; }; done
+	$(TOP_REPORT_ENV) CORNER=FF REPORT=$(TOP_CLOCK_REPORT)/hold_paths_FF.txt \
+	    $(PNR) scripts/hold_paths.tcl > $(TOP_CLOCK_REPORT)/hold_paths_FF.log 2>&1 \
+	    || { tail -20 $(TOP_CLOCK_REPORT)/hold_paths_FF.log; exit 1; }
+	$(TOP_REPORT_ENV) REPORT=$(TOP_CLOCK_REPORT)/buffer_classes.txt \
+	    $(PNR) scripts/buffer_classes.tcl > $(TOP_CLOCK_REPORT)/buffer_classes.log 2>&1 \
+	    || { tail -20 $(TOP_CLOCK_REPORT)/buffer_classes.log; exit 1; }
+	cat $(TOP_CLOCK_REPORT)/arrival_SS.txt $(TOP_CLOCK_REPORT)/arrival_FF.txt $(TOP_CLOCK_REPORT)/hold_paths_FF.txt

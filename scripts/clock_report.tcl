@@ -71,6 +71,6 @@ foreach group [lsort [dict keys $groups]] {
     [expr {$sum / [llength $values]}] $high [expr {$high - $low}]]
 }
 foreach pin [get_pins g_engine*/clk] {
-  puts $out [format "%-28s %8.1f" [get_name $pin] [arrival $pin]]
+  puts $out [format "%-28s %8.1f" [get_full_name $pin] [arrival $pin]]
 }
 close $out
