@@ -134,24 +134,32 @@ Clocks and timing
 -----------------
 
 ``clk`` and ``pclk`` are asynchronous to each other. ``clk`` enters on the
-west edge, runs on a trunk to the strip and is balanced to the six engine
-clock pins and the strip's registers, allowing for each engine's own
-insertion delay. ``pclk`` serves only the register block at the strip's west
-end.
+west edge and runs on a trunk along the strip to a tap under each engine
+column, which drives that column's two engine clock pins and the strip's
+registers beneath them. ``pclk`` serves only the register block at the
+strip's west end.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock figure (SS, both revisions, since the ECO keeps the tree)
-     - value
-   * - ``clk`` insertion delay at the top's registers
-     - 586 ps
-   * - skew at the top's registers
-     - 37.9 ps
-   * - skew at the port registers
-     - 26.4 ps
-   * - engine insertion delay, SS, TT, FF
-     - 240, 180 and 147 ps
+   * - clock figure (both revisions, since the ECO keeps the tree)
+     - SS
+     - FF
+   * - ``clk`` at the top's registers, mean of the late arrivals
+     - 684.5 ps
+     - 447.3 ps
+   * - spread at the top's registers
+     - 72.0 ps
+     - 65.2 ps
+   * - spread at the port registers
+     - 10.7 ps
+     - 9.8 ps
+   * - ``clk`` at the engine clock pins
+     - 382 to 467 ps
+     - 251 to 307 ps
+   * - engine insertion delay
+     - 240 ps
+     - 147 ps
 
 Each input and output budget is a share of its clock's period, counted
 from the mean arrival of the clock at the port registers, and every
@@ -207,7 +215,11 @@ Test
 
 The design is full scan with muxed-D flops. ``test_mode`` is held at 1
 throughout scan test, and ``scan_en`` is the shift enable and the clock
-gates' test enable. Shift runs at 100 MHz on both clocks.
+gates' test enable. Shift runs at 100 MHz on both clocks. The block times
+``scan_en`` against ``clk`` with 30% of the shift period outside it. The
+register block's chain (24) takes ``scan_en`` across the clock crossing
+untimed, so the tester must assert ``scan_en`` several shift periods ahead
+of that chain's first shift edge and release it as long before capture.
 
 .. list-table::
    :header-rows: 1

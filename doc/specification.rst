@@ -696,6 +696,16 @@ the register block's ``pclk`` flops have a chain of their own among the
 top's six (chain 24 with six engines). No chain ends on a synchronizer's first stage. ``test_mode`` is
 held at 1 throughout scan test.
 
+Shift mode times ``scan_en`` against ``clk`` with 30% of the 10 ns shift
+period outside the block, so its assertion ahead of the first shift edge
+and its release ahead of the capture edge reach every ``clk`` scan flop,
+every clock gate's test enable and each engine's ``scan_en`` pin within a
+shift period. The register block's ``pclk`` flops take ``scan_en`` across
+the ``clk`` to ``pclk`` crossing, whose one-period bound the scan enable
+tree does not meet, so their scan enables are held at the shift value in
+that mode and the tester must assert ``scan_en`` several shift periods
+ahead of that chain's first shift edge.
+
 The chains are balanced within each level. An engine's 12,000 flops give
 four chains of about 3,000, and the top's 8,700 (with six engines) give
 five ``clk`` chains of about 1,700 beside the short ``pclk`` chain. At
@@ -930,23 +940,53 @@ their own. In the release run the routed engine has an insertion delay of
 240 ps at SS, 180 ps at TT and 147 ps at FF, 28 ps of skew and a clock slew
 of at most 32 ps.
 
-The top's ``clk`` enters on the west edge, runs on a trunk to the die
-center and is balanced to the six engine clock pins and the strip's
-registers, allowing for each engine's insertion delay from its timing view.
-``pclk`` serves only the register block at the strip's west end.
+The top's ``clk`` enters on the west edge and runs on a trunk of BUFx16f
+stages, 105 um apart on M6 and M7 at twice the width and spacing, along
+the strip to the middle column. From there a branch of two stages leads to
+a tap under each column. Every branch has the wire length of the longest
+(208 um), the middle one running 104 um east and back, so the three taps
+are balanced at every corner. A tap drives its column's clock gates,
+ungated registers and two engine clock pins, so the deal, merge and engine
+boundary paths of a column share the clock up to the tap. The trees behind
+the top's 36 clock gates are built first, and the trees under the taps are
+then balanced against them and against the engines' insertion delay from
+their timing views. The engines' own trees are relatively faster at FF
+than the top's, whose trunk is mostly wire, so three BUFx12f before each
+south-row engine pin and two before each north-row pin, whose 137 um of M7
+does not shrink at FF, keep the engines' registers from being clocked
+ahead of the strip's at FF. ``pclk`` serves only the register block at the
+strip's west end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock figure, extracted wires
+     - SS
+     - FF
+   * - ``clk`` at the top's registers, mean (least to most)
+     - 684.5 ps (644.1 to 716.1)
+     - 447.3 ps (407.7 to 472.9)
+   * - spread at the port registers
+     - 10.7 ps
+     - 9.8 ps
+   * - ``clk`` at the engine clock pins
+     - 382 to 467 ps
+     - 251 to 307 ps
+
+The latency at the top's registers is set by the engines' own 206 to
+252 ps at SS, which every other branch is padded to, below a trunk of
+280 ps to the taps.
 
 Hold at an input port register counts from the mean clock arrival with the
-5% derates on the whole insertion delay, since no common clock path
-covers the outside. The clock gates of the R load and received-vector
-registers therefore take their clock from the input of the leaf buffer
-that the tree gives them, one level nearer the root, so that these
-registers are clocked about 12 ps at FF ahead of their place in the tree
-and need fewer hold buffers.
+5% derates on the whole insertion delay, since no pessimism is removed
+across an input delay. Hold repair pads these inputs, and the other hold
+paths, with the kit's delay cells (HB1xp67 to HB4xp67), which the dont-use
+list keeps from every other repair.
 
 The channels between the engines hold no cells, because repair buffers
 placed there pulled the north row's buses off their straight M7 tracks.
-The top's clock and reset buffers therefore stand in the strip, and the
-north row's clock pins are reached over about 138 um of M7 from it.
+The top's clock, delay and reset buffers therefore stand in the strip, and
+the north row's clock pins are reached over about 138 um of M7 from it.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
