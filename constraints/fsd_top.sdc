@@ -112,7 +112,10 @@ if {$sdc_mode eq "shift"} {
             lappend pclk_scan_enables $pin
         }
     }
-    set_case_analysis 1 $pclk_scan_enables
+    # a netlist before the scan swap has no scan enables to hold
+    if {[llength $pclk_scan_enables]} {
+        set_case_analysis 1 $pclk_scan_enables
+    }
 }
 
 if {$sdc_mode ne "shift"} {
