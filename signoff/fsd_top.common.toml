@@ -91,15 +91,15 @@ reason = "APB protection is ignored, no register has a byte 3, and the register 
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_ctrl.u_core_sync.stage"]
-modes = ["func"]
-reason = "core reset pin, synchronized for assertion and release in the clk domain"
+modes = ["func", "shift"]
+reason = "core reset pin, synchronized for assertion and release in the clk domain; shift mode sees it too, since scan_en is timed there"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_reset_ctrl.u_apb_sync.stage"]
-modes = ["func"]
-reason = "apb reset pin, synchronized for assertion and release in the pclk domain"
+modes = ["func", "shift"]
+reason = "apb reset pin, synchronized for assertion and release in the pclk domain; shift mode sees it too, since scan_en is timed there"
 
 # four-phase handshakes and the two status levels
 [[crossing]]
