@@ -310,12 +310,62 @@ capacity. The commit is the one whose files made the run.
      - 0
      - 5,438
      - 56013ee
+   * - clock rebuild, run I
+     - top
+     - detailed routing
+     - +56.3
+     - 0
+     - +7.2
+     - 8
+     - 0
+     - n/a
+     - 322c51a
+   * - release 1.1, clean checkout
+     - engine
+     - sign-off
+     - +21.0
+     - 0
+     - +9.2
+     - n/a
+     - 0
+     - 8,677
+     - 6f8054a
+   * - release 1.1, clean checkout
+     - top
+     - sign-off, crossings failed
+     - +60.0
+     - 0
+     - +9.1
+     - 8
+     - 0
+     - 5,114
+     - 6f8054a
+   * - release 1.1 ECO, 0.877 ns
+     - engine
+     - sign-off
+     - +14.2
+     - 0
+     - +9.0
+     - n/a
+     - 0
+     - 8,678
+     - 6f8054a
+   * - release 1.1 ECO, 0.877 ns
+     - top
+     - sign-off, crossings failed
+     - +36.9
+     - 0
+     - +13.8
+     - n/a
+     - 0
+     - 5,162
+     - 6f8054a
 
 The records of these runs are ``first_synthesis.rst``,
 ``eight_engine_placement.rst``, ``six_engine_placement.rst``,
 ``engine_first_route.rst``, ``engine_signoff.rst``,
 ``top_first_route.rst``, ``top_signoff.rst``, ``output_load_rebuild.rst``,
-``eco_1140.rst``, ``closure_rebuild.rst`` and ``release_1_0.rst``. The closure rows' overflow is
+``eco_1140.rst``, ``closure_rebuild.rst``, ``release_1_0.rst``, ``top_clock_rebuild.rst`` and ``release_1_1.rst``. The closure rows' overflow is
 the top's marker count of the global-route report. From the clock tree on, hold is the worse of SS
 and FF, overflow counts edges over the router's adjusted capacity, and DRC
 is the router's marker count or, for a sign-off run, the deck's.

@@ -6,13 +6,13 @@ fsd_engine,cell_area_um2,8677.18
 fsd_engine,core_area_um2,23776.6
 fsd_engine,die_area_um2,24465
 fsd_engine,excepted_endpoints,0
-fsd_engine,exceptions,2
+fsd_engine,exceptions,1
 fsd_engine,hold_slack_ns,0.009222
 fsd_engine,period_ns,0.909
 fsd_engine,power_mw,34.4098
 fsd_engine,setup_slack_ns,0.020981
 fsd_engine,synth_cells,43147
-fsd_engine,timed_endpoints,50958
+fsd_engine,timed_endpoints,63086
 fsd_engine,wire_length_um,354667
 fsd_engine_eco,bench_mtones_per_s,428
 fsd_engine_eco,bench_steady_end_ns,8483.2
@@ -21,43 +21,43 @@ fsd_engine_eco,cell_area_um2,8677.72
 fsd_engine_eco,core_area_um2,23776.6
 fsd_engine_eco,die_area_um2,24465
 fsd_engine_eco,excepted_endpoints,0
-fsd_engine_eco,exceptions,2
+fsd_engine_eco,exceptions,1
 fsd_engine_eco,hold_slack_ns,0.009028
 fsd_engine_eco,period_ns,0.877
 fsd_engine_eco,power_mw,35.2396
 fsd_engine_eco,setup_slack_ns,0.014173
 fsd_engine_eco,synth_cells,43147
-fsd_engine_eco,timed_endpoints,50958
+fsd_engine_eco,timed_endpoints,63086
 fsd_engine_eco,wire_length_um,354720
 fsd_top,bench_mtones_per_s,413
 fsd_top,bench_steady_end_ns,8771.9
 fsd_top,bench_steady_start_ns,1335.3
-fsd_top,cell_area_um2,5430.86
+fsd_top,cell_area_um2,5114.27
 fsd_top,core_area_um2,26388.9
 fsd_top,die_area_um2,200177
 fsd_top,excepted_endpoints,212
 fsd_top,exceptions,10
-fsd_top,hold_slack_ns,0.011376
+fsd_top,hold_slack_ns,0.00906
 fsd_top,max_delays_ns,0.909
 fsd_top,period_ns,0.909
-fsd_top,power_mw,218.154
-fsd_top,setup_slack_ns,0.048328
+fsd_top,power_mw,217.969
+fsd_top,setup_slack_ns,0.060038
 fsd_top,synth_cells,15084
-fsd_top,timed_endpoints,40004
-fsd_top,wire_length_um,885863
+fsd_top,timed_endpoints,48564
+fsd_top,wire_length_um,892455
 fsd_top_eco,bench_mtones_per_s,428
 fsd_top_eco,bench_steady_end_ns,8483.2
 fsd_top_eco,bench_steady_start_ns,1308.5
-fsd_top_eco,cell_area_um2,5437.6
+fsd_top_eco,cell_area_um2,5161.76
 fsd_top_eco,core_area_um2,26388.9
 fsd_top_eco,die_area_um2,200177
 fsd_top_eco,excepted_endpoints,212
 fsd_top_eco,exceptions,10
-fsd_top_eco,hold_slack_ns,0.015362
+fsd_top_eco,hold_slack_ns,0.013819
 fsd_top_eco,max_delays_ns,1.786
 fsd_top_eco,period_ns,0.877
-fsd_top_eco,power_mw,223.539
-fsd_top_eco,setup_slack_ns,0.031195
+fsd_top_eco,power_mw,223.475
+fsd_top_eco,setup_slack_ns,0.036874
 fsd_top_eco,synth_cells,15084
-fsd_top_eco,timed_endpoints,40004
-fsd_top_eco,wire_length_um,885939
+fsd_top_eco,timed_endpoints,48564
+fsd_top_eco,wire_length_um,892785
