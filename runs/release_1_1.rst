@@ -203,7 +203,11 @@ Not done in this run
 --------------------
 
 - The whole top runs with the shift-mode reset entries, and the release
-  runs of all four configurations.
+  runs of all four configurations. A release run of ``fsd_top``
+  (``signoff run --release -j 12``) on the same build, with the new
+  entries, started at 19:07. By 19:54 it had passed 29 checks, crossings
+  among them, with its DRC deck at about half of its 410 windows; it was
+  stopped there to land, so it gives no verdict.
 - The hand-off (``make handoff``) of release 1.1 was not collected.
 - CI was not timed on an idle machine here. The landing of release 1.0's
   last commit recorded 1,105 s for the whole CI.
