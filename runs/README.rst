@@ -360,6 +360,46 @@ capacity. The commit is the one whose files made the run.
      - 0
      - 5,162
      - 6f8054a
+   * - release 1.1, clean checkout
+     - engine
+     - sign-off
+     - +21.0
+     - 0
+     - +9.2
+     - n/a
+     - 0
+     - 8,677
+     - 59ce8e0
+   * - release 1.1, clean checkout
+     - top
+     - sign-off
+     - +60.0
+     - 0
+     - +9.1
+     - 8
+     - 0
+     - 5,114
+     - 59ce8e0
+   * - release 1.1 ECO, 0.877 ns
+     - engine
+     - sign-off
+     - +14.2
+     - 0
+     - +9.0
+     - n/a
+     - 0
+     - 8,678
+     - 59ce8e0
+   * - release 1.1 ECO, 0.877 ns
+     - top
+     - sign-off
+     - +36.9
+     - 0
+     - +13.8
+     - n/a
+     - 0
+     - 5,162
+     - 59ce8e0
 
 The records of these runs are ``first_synthesis.rst``,
 ``eight_engine_placement.rst``, ``six_engine_placement.rst``,
