@@ -6,7 +6,7 @@ the hardened partition ``fsd_engine`` inside it, in two revisions with the
 same pins, outline and power grid. The base revision is signed off at
 1.10 GHz (0.909 ns) and the ECO revision at 1.14 GHz (0.877 ns). The chip
 takes one of them, and either fits the same place on the floorplan. The
-figures below come from the release run (commit 56013ee).
+figures below come from the sign-off runs of release 1.1 (commit 59ce8e0).
 
 Hand-off views
 --------------
@@ -121,11 +121,11 @@ The static IR drop of 3% a rail is shared as 2.5% for the top's grid and
      - 0.35%
      - 0.36%
    * - top grid, VDD and VSS
-     - 1.70%, 1.94%
-     - 1.74%, 2.00%
+     - 1.70%, 2.10%
+     - 1.74%, 2.17%
    * - worst engine cell, both levels
-     - 2.04%
      - 2.10%
+     - 2.17%
 
 Each ``fakeram7_64x256`` is taken at 2.0 mW and each ``fakeram7_128x64`` at
 1.0 mW, so these drops are estimates.

@@ -1006,9 +1006,11 @@ The top's drop is computed with the bumps at their real positions as the
 power sources. For the analysis each ``fakeram7_64x256`` is taken at 2.0 mW
 and each ``fakeram7_128x64`` at 1.0 mW at full load, 10 mW of SRAM an
 engine. At 1.10 GHz the signed-off engine drops 0.35% and the top, fed from
-the bumps, 1.70% on VDD and 1.94% on VSS, 2.04% in all at the worst engine
-cell. At 1.14 GHz the same grid drops 1.74% and 2.00% in the top, 2.10% in all at
-the worst engine cell. With M7
+the bumps, 1.70% on VDD and 2.10% on VSS, 2.10% in all at the worst engine
+cell. At 1.14 GHz the same grid drops 1.74% and 2.17% in the top, 2.17% in all at
+the worst engine cell (sign-off runs and own checks of commit 59ce8e0,
+release 1.1). In release 1.0, whose top had more repair cells and a
+different clock tree, the top's VSS drop was 1.94% and 2.00%. With M7
 only over the SRAM columns, an earlier grid dropped 2.53% on VSS at
 1.14 GHz, most of it along the engines' M6 straps to the middle of each
 engine. These figures rest on the SRAM powers above and are estimates.
@@ -1052,8 +1054,8 @@ is padded or cut to reach a size.
 The requirements' size of about 241,000 cells is the estimate for eight
 engines (8 x 28,000 + 17,000). As built at six engines, the netlists
 synthesize to 43,147 engine cells and 15,084 of the top's own, and the
-routed layouts place 52,623 cells in each engine and 30,374 of the top's
-own (sign-off runs of commit 56013ee, the release).
+routed layouts place 52,623 cells in each engine and 26,671 of the top's
+own (sign-off runs of commit 59ce8e0, release 1.1; 30,374 in release 1.0).
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
