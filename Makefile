@@ -180,12 +180,17 @@ signoff:
 	exit $$status
 
 # the release bars on every configuration, beside the whole runs' reports,
-# the tops first since they take longest
+# in two lanes side by side: the tops one after the other, and the engines.
+# Two top runs started together peaked at 46.6 GB of the machine's 47 GB,
+# and the kernel killed one of them.
 RELEASE_CONFIGS := fsd_top fsd_top_eco fsd_engine fsd_engine_eco
 
-.PHONY: release-runs $(addprefix release-,$(RELEASE_CONFIGS))
+.PHONY: release-runs release-lane-top release-lane-engine $(addprefix release-,$(RELEASE_CONFIGS))
 release-runs:
-	$(SUBMAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix release-,$(RELEASE_CONFIGS))
+	$(SUBMAKE) -k -j 2 release-lane-top release-lane-engine
+
+release-lane-top release-lane-engine: release-lane-%:
+	status=0; for config in fsd_$* fsd_$*_eco; do $(SUBMAKE) release-$$config || status=1; done; exit $$status
 
 $(addprefix release-,$(RELEASE_CONFIGS)): release-%:
 	mkdir -p $(BUILD)/signoff
