@@ -9,17 +9,21 @@ import sys
 import threading
 import time
 
-# The flow and its early sign-off build outside the checkout while the
-# function sign-off runs, because that run copies the project and its build
-# folder for its mutants, and files that change under the copy disturb it.
+# The flow, its early sign-off and both function sign-off runs write
+# outside the checkout, because a function sign-off run copies the project
+# and its build folder for its mutants, and files that change under the copy
+# disturb it. The three lanes then run side by side.
 FLOW = os.environ.get("CI_FLOW_BUILD", "/var/cache/pindus-fsd/ci-flow")
 PLACED = f"{FLOW}/engine/detail_place/fsd_engine"
 
-FUNCTION = [
+FUNCTION_ENGINE = [
     ("engine function sign-off",
-     "signoff run signoff/fsd_engine.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/fsd_engine"),
+     f"signoff run signoff/fsd_engine.toml --only lock,design,bench,mutants,coverage -j 8 --out {FLOW}/function/fsd_engine"),
+]
+
+FUNCTION_TOP = [
     ("top function sign-off",
-     "signoff run signoff/fsd_top.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/fsd_top"),
+     f"signoff run signoff/fsd_top.toml --only lock,design,bench,mutants,coverage -j 8 --out {FLOW}/function/fsd_top"),
 ]
 
 FLOW_STEPS = [
@@ -72,7 +76,7 @@ def main():
     pathlib.Path(FLOW).mkdir(parents=True, exist_ok=True)
     start = time.time()
 
-    lanes = [threading.Thread(target=run_lane, args=(steps, only)) for steps in (FUNCTION, FLOW_STEPS)]
+    lanes = [threading.Thread(target=run_lane, args=(steps, only)) for steps in (FUNCTION_TOP, FUNCTION_ENGINE, FLOW_STEPS)]
     for lane in lanes:
         lane.start()
     for lane in lanes:
