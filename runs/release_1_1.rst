@@ -147,7 +147,10 @@ stopped at 23:33. Started again at 23:34, two top runs side by side
 peaked at 46.6 GB within their first minutes, and the kernel killed
 ``fsd_top_eco``'s after its coverage check, which was then run again
 beside ``fsd_engine_eco``'s alone. ``make release-runs`` now runs the two
-tops one after the other in one lane, beside the engines in another.
+tops one after the other in one lane, beside the engines in another. In
+that form the target has not been run as a whole: its engine lane runs at
+``SIGNOFF_JOBS`` (8 by default), while the engines here ran at 4 beside one
+top, which peaked at 35.1 GB.
 
 Hand-off
 --------
