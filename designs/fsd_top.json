@@ -64,6 +64,7 @@
       "+test=framing",
       "+test=cfg_change +seed=5",
       "+test=modulations",
+      "+test=modulations +case=clamp",
       "+test=ring",
       "+test=reset_core +seed=7",
       "+test=reset_apb +seed=11",

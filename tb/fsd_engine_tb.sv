@@ -329,6 +329,15 @@ module fsd_engine_tb;
     end
   end
 
+  // llr_data holds its word between llr_valid cycles
+  logic [191:0] llr_data_held;
+
+  always @(posedge clk) begin
+    if (running && llr_valid !== 1'b1 && llr_data !== llr_data_held)
+      fail($sformatf("llr_data changed without llr_valid: %h after %h", llr_data, llr_data_held));
+    llr_data_held <= llr_data;
+  end
+
   // llr words and credit return
   always @(posedge clk) begin
     int delay;

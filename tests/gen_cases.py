@@ -229,6 +229,56 @@ def case_modulations(rng, size):
     return [auto_tile(mixed_tones(rng, size // 4, mod), mod) for mod in mods]
 
 
+# far tones for the slicer clamp
+
+# The second symbol takes the other end of the field on the same layers, so
+# that each picked layer is driven past both ends of the count.
+def pushed_tone(rng, tone):
+    picked = np.flatnonzero(rng.random(fm.LAYERS) < 0.75)
+    signs = rng.choice([-1, 1], fm.LAYERS)
+    words = []
+    for symbol, word in enumerate(tone.z_words):
+        z = fm.unpack_z(word)
+        for layer in picked:
+            z[layer] = 32767 if signs[layer] * (1 - 2 * symbol) > 0 else -32768
+        words.append(fm.pack_z(z))
+    return tone._replace(z_words=words)
+
+
+def scaled_tone(rng, tone):
+    factor = rng.uniform(4.0, 16.0)
+    words = []
+    for word in tone.z_words:
+        z = np.rint(factor * np.array(fm.unpack_z(word)))
+        words.append(fm.pack_z(np.clip(z, -32768, 32767).astype(np.int64)))
+    return tone._replace(z_words=words)
+
+
+def small_diagonal_tone(rng, mod):
+    tone = channel.random_r_tone(rng, mod, "structured")
+    rows, perm = fm.unpack_r(tone.r_word)
+    for i in range(fm.LAYERS):
+        rows[i][i] = int(rng.integers(1, 33))
+    return tone._replace(r_word=fm.pack_r(rows, perm))
+
+
+def case_clamp(rng):
+    plan = [(24, 0x00), (32, 0x55), (40, 0xAA), (48, 0xFF), (32, 0xE4), (16, 0x1B)]
+    tiles = []
+    for length, mod in plan:
+        tones = mixed_tones(rng, length, mod)
+        for number in rng.permutation(length)[:length // 2]:
+            kind = rng.integers(0, 3)
+            if kind == 0:
+                tones[number] = pushed_tone(rng, tones[number])
+            elif kind == 1:
+                tones[number] = scaled_tone(rng, tones[number])
+            else:
+                tones[number] = small_diagonal_tone(rng, mod)
+        tiles.append(auto_tile(tones, mod))
+    return tiles
+
+
 def case_ring(rng, size, num_engines):
     mods = [0xFF, 0x00, 0x55, 0xAA, 0xE4, 0xFF, 0x1B]
     lengths = [k * num_engines + 1 for k in (0, 1, 2, 8, 16, 32, 63)]
@@ -321,6 +371,7 @@ def main():
         "framing": (lambda rng: case_framing(rng, size), 0x1F),
         "cfg_change": (lambda rng: case_cfg_change(rng, size), 0),
         "modulations": (lambda rng: case_modulations(rng, size), 0),
+        "clamp": (case_clamp, 0),
         "ring": (lambda rng: case_ring(rng, size, options.engines), 0),
         "reset": (lambda rng: case_reset(rng, size), 0),
     }

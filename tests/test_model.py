@@ -123,6 +123,45 @@ def test_slicer_threshold_goes_up():
     assert fm.slice_level(-10 ** 6, 100, 1) == -1
 
 
+# largest |b| of a branch, from z = -32768 and seven R(i,j) = -8192 at level -15
+B_LIMIT = 32768 + 7 * 8192 * 15
+
+
+# A negative diagonal is outside the specification, but the model and the
+# RTL both slice on |R(i,i)|.
+@pytest.mark.parametrize("q", [1, 2, 3, 4])
+@pytest.mark.parametrize("diagonal", [1, 100, 8191, -1, -100, -8192])
+def test_slicer_clamps_at_both_ends(q, diagonal):
+    top = (1 << q) - 1
+    size = abs(diagonal)
+
+    # outer thresholds of the constellation, (L - 2) |R(i,i)| either side
+    edge = (top - 1) * size
+    assert fm.slice_level(edge, diagonal, q) == top
+    assert fm.slice_level(edge - 1, diagonal, q) == top - 2
+    assert fm.slice_level(-edge, diagonal, q) == 2 - top
+    assert fm.slice_level(-edge - 1, diagonal, q) == -top
+
+    # outer thresholds of the count, m = 7 and m = -7
+    assert fm.slice_level(14 * size, diagonal, q) == top
+    assert fm.slice_level(14 * size - 1, diagonal, q) == min(top, 13)
+    assert fm.slice_level(-14 * size, diagonal, q) == max(-top, -13)
+    assert fm.slice_level(-14 * size - 1, diagonal, q) == -top
+
+    # far beyond
+    for far in (20 * size, 10 ** 6, B_LIMIT):
+        assert fm.slice_level(far, diagonal, q) == top
+        assert fm.slice_level(-far, diagonal, q) == -top
+
+
+@pytest.mark.parametrize("q", [1, 2, 3, 4])
+def test_slicer_with_zero_diagonal(q):
+    top = (1 << q) - 1
+    assert fm.slice_level(0, 0, q) == top
+    assert fm.slice_level(-1, 0, q) == -top
+    assert fm.slice_level(B_LIMIT, 0, q) == top
+
+
 def test_metric_saturates():
     rows = fm.unpack_r(r_word(8191, entries={(i, 8): -8192 for i in range(1, 8)}))[0]
     z = [-32768] * 8
@@ -505,7 +544,7 @@ def test_channel_tone_is_detected_at_high_snr():
 # committed cases
 
 CASES = pathlib.Path(__file__).resolve().parent / "cases"
-TOP_CASES = ["workload", "short_tiles", "framing", "cfg_change", "modulations", "ring", "reset"]
+TOP_CASES = ["workload", "short_tiles", "framing", "cfg_change", "modulations", "clamp", "ring", "reset"]
 ENGINE_CASES = ["engine_basic", "engine_backtoback"]
 
 
@@ -526,7 +565,7 @@ def split(values, flag_bit):
 def test_top_case_matches_the_model(name):
     folder = CASES / name
     if not folder.is_dir():
-        pytest.skip("cases not generated")
+        pytest.fail(f"case folder {folder} is missing")
     rld = split(read_hex(folder / "rld.hex", 65), 256)
     rxv = split(read_hex(folder / "rxv.hex", 33), 128)
     cfgs = [fm.Config.from_registers(value >> 32, value & 0xFFFFFFFF) for value in read_hex(folder / "cfg.hex", 17)]
@@ -540,7 +579,7 @@ def test_top_case_matches_the_model(name):
 def test_engine_case_matches_the_model(name):
     folder = CASES / name
     if not folder.is_dir():
-        pytest.skip("cases not generated")
+        pytest.fail(f"case folder {folder} is missing")
     tiles = []
     beats = []
     vectors = iter(split(read_hex(folder / "eng_rxv.hex", 33), 128))
@@ -561,3 +600,54 @@ def test_engine_case_matches_the_model(name):
     assert case.llr == read_hex(folder / "eng_llr.hex", 49)
     assert [metric << 40 | fm.pack_levels(levels) for metric, levels in case.cand] == read_hex(
         folder / "eng_cand.hex", 17)
+
+
+# slicer clamp in the clamp case
+
+def case_jobs(folder):
+    rld = split(read_hex(folder / "rld.hex", 65), 256)
+    rxv = split(read_hex(folder / "rxv.hex", 33), 128)
+    cfgs = [fm.Config.from_registers(value >> 32, value & 0xFFFFFFFF) for value in read_hex(folder / "cfg.hex", 17)]
+    tiles, _, _ = fm.frame_r(rld)
+    symbols, _, _ = fm.frame_rxv(rxv, [len(tile) for tile in tiles])
+    jobs = []
+    for number, symbol in enumerate(symbols):
+        for r, (z, pad) in zip(tiles[number // 2], symbol):
+            jobs.append((r, z, cfgs[number // 2], pad))
+    return jobs
+
+
+@pytest.fixture(scope="module")
+def clamp_jobs():
+    folder = CASES / "clamp"
+    if not folder.is_dir():
+        pytest.fail(f"case folder {folder} is missing")
+    return case_jobs(folder)
+
+
+def test_clamp_case_vectorized_matches_reference(clamp_jobs):
+    assert fm.detect_tones(clamp_jobs) == fm.detect_tones_reference(clamp_jobs)
+
+
+def test_clamp_case_reaches_both_ends(clamp_jobs):
+    reached = set()
+    for r, z_word, cfg, pad in clamp_jobs:
+        rows, perm = fm.unpack_r(r)
+        z = fm.unpack_z(z_word)
+        _, candidates = fm.detect_tone(r, z_word, cfg.mod, cfg.scale, cfg.clip, pad)
+        for _, levels in candidates:
+            for i in range(7):
+                q = ((cfg.mod >> (2 * perm[i // 2])) & 3) + 1
+                half = 1 << (q - 1)
+                b = z[i] - sum(rows[i][j] * levels[j] for j in range(i + 1, 8))
+                k = sum(1 for m in range(-7, 8) if b >= 2 * m * rows[i][i]) - 8
+                assert levels[i] == 2 * max(-half, min(half - 1, k)) + 1
+
+                # 256-QAM has no count beyond its levels, so its ends are k = -8 and 7
+                if k <= max(-half - 1, -8):
+                    reached.add((q, i + 1, "low"))
+                if k >= min(half, 7):
+                    reached.add((q, i + 1, "high"))
+    missing = [f"q {q} layer {layer} {end}" for q in range(1, 5) for layer in range(1, 8)
+               for end in ("low", "high") if (q, layer, end) not in reached]
+    assert not missing
