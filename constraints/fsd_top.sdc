@@ -99,25 +99,6 @@ foreach port [get_ports scan_*] {
 fsd_port_budget $clk_reference $clk_period 0.30 $clk_scan_ports
 fsd_port_budget $pclk_reference $pclk_period 0.30 $pclk_scan_ports
 fsd_port_budget $clk_reference $clk_period 0.30 test_mode
-if {$sdc_mode eq "shift"} {
-    # The register block's chain shifts on pclk, and scan_en reaches it
-    # across the clk to pclk crossing, whose bound of one core period the
-    # scan enable tree, built for the shift period, does not meet.  Those
-    # scan enables are held at the shift value; the tester asserts scan_en
-    # many shift periods ahead of that chain's first shift edge.
-    set pclk_scan_enables {}
-    foreach register [all_registers -clock pclk] {
-        set pin [get_pins -quiet [get_full_name $register]/SE]
-        if {[llength $pin]} {
-            lappend pclk_scan_enables $pin
-        }
-    }
-    # a netlist before the scan swap has no scan enables to hold
-    if {[llength $pclk_scan_enables]} {
-        set_case_analysis 1 $pclk_scan_enables
-    }
-}
-
 if {$sdc_mode ne "shift"} {
     # scan_in carries data only while shifting at 100 MHz, which the shift
     # mode times, so its setup is cut at the functional period; hold stays
@@ -141,13 +122,22 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports {rst_n pres
 # an asynchronous pin has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# clk and pclk are asynchronous. Every crossing ends at a synchronizer or at a
-# register that a synchronized handshake qualifies, so one core period bounds
-# the skew between data and request.
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks pclk] -to [get_clocks clk]
-# the same bound for status and acknowledge, from clk to pclk
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks pclk]
-# no hold relation exists between asynchronous clocks
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# no hold relation exists between asynchronous clocks
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# clk and pclk are asynchronous in mission mode. Every crossing ends at a
+# synchronizer or at a register that a synchronized handshake qualifies, so
+# one core period bounds the skew between data and request.
+if {$sdc_mode ne "shift"} {
+    set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks pclk] -to [get_clocks clk]
+    # the same bound for status and acknowledge, from clk to pclk
+    set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks pclk]
+}
+
+# In scan test the tester drives both clocks in phase from one edge, so shift
+# mode times every path between them as synchronous, scan_en into the pclk
+# chain among them. The flow keeps their hold timed too, with the edges
+# aligned as in test, so that it repairs it.
+if {$sdc_mode eq "func"} {
+    # no hold relation exists between asynchronous clocks
+    set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+    # no hold relation exists between asynchronous clocks
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+}

@@ -215,11 +215,12 @@ Test
 
 The design is full scan with muxed-D flops. ``test_mode`` is held at 1
 throughout scan test, and ``scan_en`` is the shift enable and the clock
-gates' test enable. Shift runs at 100 MHz on both clocks. The block times
-``scan_en`` against ``clk`` with 30% of the shift period outside it. The
-register block's chain (24) takes ``scan_en`` across the clock crossing
-untimed, so the tester must assert ``scan_en`` several shift periods ahead
-of that chain's first shift edge and release it as long before capture.
+gates' test enable. In scan test both clocks run at 100 MHz in phase from
+one tester edge, for shift and capture. The register block's chain (24)
+shifts on ``pclk`` and every other chain on ``clk``. The block times
+``scan_en`` against ``clk`` with 30% of the shift period outside it, into
+the flops of both clocks, and times every path between the clocks as
+synchronous in that mode.
 
 .. list-table::
    :header-rows: 1

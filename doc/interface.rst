@@ -151,8 +151,8 @@ holds in both revisions, at 0.909 ns and at 0.877 ns.
    * - ``scan_en``, ``test_mode``
      - in
      - 1
-     -
-     - 0 in ``func``
+     - ``clk``
+     - 0 in ``func``, 30% in ``shift``
      - scan shift enable, test mode (1 throughout scan test)
    * - ``scan_in``, ``scan_out``
      - in/out
@@ -309,7 +309,9 @@ configuration of the tile being closed, and in every other cycle they are
 free. A padding
 vector has ``rxv_pad`` high and ``rxv_data`` 0. ``llr_valid`` is high for
 one cycle a word, in the engine's detection order (the tile's first symbol,
-then its second, by address). ``sts_perm_error`` pulses for every tone
+then its second, by address). ``llr_data`` holds that word until the next
+``llr_valid``. After reset it holds a value of no meaning until the first
+word. ``sts_perm_error`` pulses for every tone
 with a bad ``perm``. The number of pulses for one tone is free, because
 ``ERR`` keeps one bit. ``eng_ready`` is low in reset.
 

@@ -61,7 +61,7 @@ Clocks and modes
      - 27.3 ps in both revisions
      - 8 ps
    * - ``pclk``
-     - APB, top only, asynchronous to ``clk``
+     - APB, top only, asynchronous to ``clk`` in ``func``
      - 5.0 ns
      - 10 ns
      - 150 ps
@@ -70,7 +70,7 @@ Clocks and modes
 Both levels have the modes ``func`` and ``shift``. The setup uncertainty is
 3% of the period. The ECO revision keeps the 27.3 ps of the base, which is
 tighter than 3% of 0.877 ns (26.3 ps). In ``shift`` both clocks run at
-100 MHz with 300 ps of setup uncertainty. Setup is timed at SS (0.63 V,
+100 MHz with 300 ps of setup uncertainty, in phase (see Scan). Setup is timed at SS (0.63 V,
 100 C) and hold at SS and FF, with 5% on-chip variation.
 
 Data formats
@@ -696,15 +696,17 @@ the register block's ``pclk`` flops have a chain of their own among the
 top's six (chain 24 with six engines). No chain ends on a synchronizer's first stage. ``test_mode`` is
 held at 1 throughout scan test.
 
-Shift mode times ``scan_en`` against ``clk`` with 30% of the 10 ns shift
-period outside the block, so its assertion ahead of the first shift edge
-and its release ahead of the capture edge reach every ``clk`` scan flop,
-every clock gate's test enable and each engine's ``scan_en`` pin within a
-shift period. The register block's ``pclk`` flops take ``scan_en`` across
-the ``clk`` to ``pclk`` crossing, whose one-period bound the scan enable
-tree does not meet, so their scan enables are held at the shift value in
-that mode and the tester must assert ``scan_en`` several shift periods
-ahead of that chain's first shift edge.
+In scan test the tester drives ``clk`` and ``pclk`` in phase from one
+tester edge at 100 MHz, for shift and capture alike. The ``clk`` chains
+shift on ``clk`` and the register block's chain on ``pclk``. A chain of
+eight delay cells at the root of the ``pclk`` tree brings the register
+block's flops to the core's insertion delay, so that the paths between the
+two clocks meet hold at the tester's common edge. Shift mode times every
+path between them as synchronous. ``scan_en`` is timed against ``clk`` with
+30% of the 10 ns shift period outside the block, so that its assertion
+ahead of the first shift edge and its release ahead of the capture edge
+reach every scan flop and clock gate of both clocks, and each engine's
+``scan_en`` pin, within a shift period, for setup and hold.
 
 The chains are balanced within each level. An engine's 12,000 flops give
 four chains of about 3,000, and the top's 8,700 (with six engines) give
@@ -1096,3 +1098,25 @@ The RTL is frozen at commit dbca0e3 and the netlists at commit ced08b7,
 whose flow built the signed-off 1.10 GHz layouts of both levels. A later
 change to the RTL or to the flow's stages needs a reason from a report, a
 review or a failing test, and a new sign-off of both revisions.
+
+Verification
+------------
+
+The reference model is the executable form of Detection, and the test
+cases in ``tests/cases`` are generated from it. The case ``clamp`` holds
+tiles at every modulation in which received values lie far outside the
+constellation (fields at their 16-bit ends, vectors scaled by 4 to 16,
+diagonals of R down to 1), so that every layer's count passes both ends of
+the clamp of Descent. The model's own tests check the slicer at and beyond
+both ends for every modulation, and that the case reaches them.
+
+Two behaviors of the engine ports are checked beside the LLR values:
+``llr_data`` holds its word from one ``llr_valid`` to the next, and a
+tone's LLR word reaches ``llr_data`` at most 64 cycles after its R is read.
+
+The clock gates that only save power, and constants that no input can
+reach, leave mutants that no port shows. Each is listed in
+``tests/cases/survivors/survivors.json`` with the change it makes, and
+``make mutant-proofs`` synthesizes it and proves it equivalent to the
+unchanged RTL at the level where the function runs draw it, or shows
+that it differs where a test at another level catches it.

@@ -51,6 +51,25 @@ if {[info exists engine_clock_delay]} {
   puts "$delayed engine clock delay buffers"
 }
 
+# In scan test pclk runs in phase with clk, so a chain at the root of its
+# tree brings the register block to the core's insertion delay.
+if {[info exists pclk_clock_delay]} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm pclk]
+  set box [$port getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {[$box xMax] / double($dbu) + 2.0}] [expr {[$box yMin] / double($dbu)}]]
+  set root_pins {}
+  foreach iterm [[$port getNet] getITerms] {
+    lappend root_pins [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+  }
+  foreach cell $pclk_clock_delay {
+    insert_buffer -buffer_cell $cell -load_pins $root_pins -location $location \
+      -buffer_name pclk_clock_delay -net_name pclk_clock_delay
+  }
+  puts "[llength $pclk_clock_delay] pclk clock delay cells ahead of [llength $root_pins] pins"
+}
+
 # Port budgets count from the mean arrival at the registers, which exists
 # only now, so the constraints are read again on the built tree.
 set ::clock_tree_built 1

@@ -66,6 +66,27 @@ if {$::env(SIGNOFF_MODE) eq "shift"} {
     }
     puts $summary "scan_en_${kind}_wns_ps [format %.1f [get_property $path slack]]"
   }
+
+  # the register block's chain, which shifts on pclk
+  set pclk_enables {}
+  foreach register [all_registers -clock pclk -cells] {
+    set pin [get_pins -quiet [get_full_name $register]/SE]
+    if {[llength $pin]} {
+      lappend pclk_enables $pin
+    }
+  }
+  if {![llength $pclk_enables]} {
+    error "no pclk scan flop found"
+  }
+  puts $summary "pclk_scan_flops [llength $pclk_enables]"
+  foreach {kind delay} {setup max hold min} {
+    set path [lindex [find_timing_paths -path_delay $delay -from [get_ports scan_en] -to $pclk_enables \
+      -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} {
+      error "no timed path from scan_en to the pclk scan flops in shift mode"
+    }
+    puts $summary "scan_en_pclk_${kind}_wns_ps [format %.1f [get_property $path slack]]"
+  }
 }
 close $summary
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $report_dir/${name}_setup.rpt

@@ -123,6 +123,11 @@ set engine_clock_delay {
   south {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
   north {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 }
+# In scan test pclk runs in phase with clk, whose registers sit about 570 ps
+# (SS) and 370 ps (FF) further from the pin than the register block's, and
+# the hold repair of the paths between them would then break the crossing
+# bound at SS. Each delay cell adds about 75 ps at SS.
+set pclk_clock_delay [lrepeat 8 HB4xp67_ASAP7_75t_R]
 set port_buffer_cell BUFx4_ASAP7_75t_R
 # a net in the top's strip ended 0.6 ps over the 320 ps slew limit at SS
 set slew_margin 5
