@@ -22,6 +22,7 @@ equiv-engine-layout: $(ENGINE_EQUIV_LAYOUT)/pass
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/proofs.mk
 
 # floorplan, placement, clock tree, routing and views come from the layout
 ifneq ($(wildcard flow/layout.mk),)
