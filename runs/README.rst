@@ -400,12 +400,72 @@ capacity. The commit is the one whose files made the run.
      - 0
      - 5,162
      - 59ce8e0
+   * - release 1.2 trial, scan clocks in phase, hold timed between them
+     - top
+     - finish
+     - +19.6
+     - 0
+     - -93.7
+     - 1
+     - 0
+     - n/a
+     - fe0d96c, without the pclk delay cells
+   * - release 1.2 trial, eight delay cells at the pclk root
+     - top
+     - finish
+     - +54.0
+     - 0
+     - +9.8
+     - 5
+     - 0
+     - n/a
+     - fe0d96c
+   * - release 1.2, clean checkout
+     - engine
+     - sign-off
+     - +21.0
+     - 0
+     - +9.2
+     - n/a
+     - 0
+     - 8,677
+     - 22aa0ec
+   * - release 1.2, clean checkout
+     - top
+     - sign-off
+     - +57.3
+     - 0
+     - +4.9
+     - 5
+     - 0
+     - 5,126
+     - 22aa0ec
+   * - release 1.2 ECO, 0.877 ns
+     - engine
+     - sign-off
+     - +14.2
+     - 0
+     - +9.0
+     - n/a
+     - 0
+     - 8,678
+     - 22aa0ec
+   * - release 1.2 ECO, 0.877 ns
+     - top
+     - sign-off, frozen could not run
+     - +25.3
+     - 0
+     - +4.9
+     - n/a
+     - 0
+     - 5,126
+     - 22aa0ec
 
 The records of these runs are ``first_synthesis.rst``,
 ``eight_engine_placement.rst``, ``six_engine_placement.rst``,
 ``engine_first_route.rst``, ``engine_signoff.rst``,
 ``top_first_route.rst``, ``top_signoff.rst``, ``output_load_rebuild.rst``,
-``eco_1140.rst``, ``closure_rebuild.rst``, ``release_1_0.rst``, ``top_clock_rebuild.rst`` and ``release_1_1.rst``. The closure rows' overflow is
+``eco_1140.rst``, ``closure_rebuild.rst``, ``release_1_0.rst``, ``top_clock_rebuild.rst``, ``release_1_1.rst`` and ``release_1_2.rst``. The closure rows' overflow is
 the top's marker count of the global-route report. From the clock tree on, hold is the worse of SS
 and FF, overflow counts edges over the router's adjusted capacity, and DRC
 is the router's marker count or, for a sign-off run, the deck's.
