@@ -387,17 +387,24 @@ clean run wrote (``excerpts/*_release.txt``).
 The engine's release run leaves the control mutant described above alive,
 19 of 20 caught, within its bar.
 
+CI
+--
+
+With the machine otherwise idle after the runs above, ``.ci/run`` ran from
+a clean clone of commit 980ab03 with no HOME set. Its 15 steps passed in
+499 s (8 min 24 s with the package installs), against 544 s for release
+1.1. The top's function lane, which holds the new run, took 499 s against
+540 s and the engine's 152 s against 174 s, so the new run adds less time
+than the spread between two runs shows. It simulates in 0.29 s, and the
+function runs repeat it once for each mutant that the runs before it
+leave alive.
+
 Not checked
 -----------
 
 - The top's ECO revision is not signed off, because ``frozen`` cannot run
   on a layout equal to its start (``fsd_top_eco:frozen``).
 - Two surviving mutants have no decided proof (above).
-- The time that the new run adds to CI was not measured on an idle
-  machine. The run simulates in 0.29 s, against 0.68 s for
-  ``modulations``, and the function runs repeat it once for each mutant
-  that survives the runs before it, so it adds a few seconds to each
-  function lane.
 - The count of eight delay cells at the ``pclk`` root was set from the
   latencies of the 1.1 layout, not derived by the clock script. ``pclk``
   ends 108 ps after the core's port registers at SS and 55 ps before them
