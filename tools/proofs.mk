@@ -3,13 +3,14 @@
 # table expects it. Scan stays off, as in the function runs: with scan_en
 # free, every gate opens and a mutated enable shows.
 SURVIVORS := tests/cases/survivors/survivors.json
-SURVIVOR_NAMES := descent_cancel_gate descent_force_one_bound descent_force_one_shift engine_llr_gate top_llr_gate
+SURVIVOR_NAMES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))))' $(SURVIVORS))
 PROOFS := $(BUILD)/proofs
 PROOF_WALL_S ?= 3600
 survivor_field = $$($(PYTHON) scripts/mutant_source.py $(SURVIVORS) $(1) - --field $(2))
 
 .PHONY: mutant-proofs
 mutant-proofs: $(foreach name,$(SURVIVOR_NAMES),$(PROOFS)/$(name)/pass)
+	@test -n "$(SURVIVOR_NAMES)" || { echo "mutant-proofs: no entry read from $(SURVIVORS)" >&2; exit 1; }
 	cat $(foreach name,$(SURVIVOR_NAMES),$(PROOFS)/$(name)/verdict.txt)
 
 $(PROOFS)/%/pass: $(SURVIVORS) scripts/mutant_source.py $(TOP_RTL) tools/synth.tcl tools/eqcheck.yaml.in \
