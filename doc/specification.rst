@@ -632,8 +632,10 @@ synchronizer in its own domain, inside ``fsd_reset_ctrl``. The synchronized
 core reset resets the top's core logic and reaches every engine's ``rst_n``
 through a pipeline of registers along the strip. Every register other than
 the reset synchronizers has a synchronous reset, because the kit's scan
-flops have no asynchronous reset. Clock gates are forced on while their
-domain is in reset, so every register behind them sees the reset.
+flops have no asynchronous reset. The clock gates of the buffer and port
+registers are forced on while their domain is in reset, so those registers
+load a known value (see Clock gating). The pipeline's data registers take no
+reset, since their valid flags do.
 
 Resets
 ~~~~~~
@@ -680,6 +682,139 @@ engines' own reset edge, with margin for the depth of that pipeline. The 8
 falls and the register block's reset edge. Each reset clears only its own
 side of the two handshakes, whose flops return to idle at the reset edge,
 so neither length depends on the other clock.
+
+Clock gating
+------------
+
+Every wide register group is clocked through an ``fsd_clock_gate``: 132 in
+each engine and 36 in the top. In mission mode a group holds its value in
+every cycle in which its load condition is false. ``scan_en`` opens every
+gate, so every gated register shifts. A gate marked as power only guards a
+group whose value no later cycle reads differently when the group loads in
+every cycle, and the engine unit test passes with that gate's enable held
+at 1. Every other gate is needed by the function.
+
+.. list-table:: Clock gates of ``fsd_engine``
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - the group loads when
+     - purpose
+   * - ``u_tile_buffer.u_hold_gate``
+     - ``vector_hold``, ``pad_hold``
+     - a received vector is in the port register (the cycle after
+       ``rxv_valid``), or in reset
+     - function: a vector waits there while its ring write meets a tone read
+   * - ``u_tile_buffer.g_bank[b].u_config_gate`` (2)
+     - bank ``b``'s configuration
+     - the cycle after ``rld_tile_end`` closes bank ``b``, or in reset
+     - function
+   * - ``u_tile_buffer.u_pad_gate``
+     - the ring's 128 pad flags
+     - a received vector waits for its ring write, or in reset
+     - power only: each flag's write is also qualified
+   * - ``u_tile_buffer.u_beat0_gate``, ``u_beat1_gate``
+     - R read register (``beat0_q``, ``beat1_q``)
+     - the cycle after a tone read, or in reset
+     - power only: the SRAM outputs change only at a read
+   * - ``u_tile_buffer.u_vector_gate``
+     - ``vector_q``, ``pad_q``, ``config_q``
+     - the cycle after a tone read, or in reset
+     - function
+   * - ``u_clock_gate`` of each ``fsd_sram_64x256`` and ``fsd_sram_128x64`` (6)
+     - the SRAM
+     - a read or write of that SRAM
+     - power only: the macro's chip enable also qualifies the access
+   * - ``u_expander.u_tone_gate``
+     - ``z``, ``code``, ``column``
+     - ``tone_start``
+     - power only: every ``tone_*`` input holds for the tone's 16 cycles
+   * - ``g_descent[l].u_stage.u_slice_gate`` (7)
+     - multiples of ``R(l,l)``, ``code``
+     - the cycle before a tone's first candidate reaches the stage
+     - function
+   * - ``g_descent[l].u_stage.u_cancel_gate`` (7)
+     - ``column``
+     - a tone's first candidate is at the stage's input (``in_valid`` and
+       ``in_first``)
+     - function
+   * - ``u_list_llr.u_capture_gate``
+     - ``held_config``, ``held_r``
+     - the 16th cycle of a tone, counted from ``tone_start`` as cycle 1
+     - function
+   * - ``u_list_llr.u_list_gate``
+     - ``list_config``
+     - the cycle before a tone's first candidate reaches the list
+     - function
+   * - ``u_list_llr.u_rescore_r_gate``
+     - ``rescore_r``
+     - a tone's 14th candidate
+     - function
+   * - ``u_list_llr.u_best_gate``
+     - ``best_metric``, ``best_levels``, ``best_errors``
+     - a tone's first candidate, or a candidate whose metric is below the
+       best of the tone so far
+     - function
+   * - ``u_list_llr.g_lane[n].g_value[v].u_minimum_gate`` (64)
+     - the minimum of lane ``n`` for bit value ``v``
+     - a candidate in the list register whose lane ``n`` has value ``v``,
+       and which is the tone's first, the tone's first with that value, or
+       below that minimum
+     - function
+   * - ``u_list_llr.u_finish_gate``
+     - ``finish_map``, ``finish_scale``, ``finish_clip``, ``finish_pad``
+     - a tone's 16th candidate
+     - function
+   * - ``u_list_llr.u_best_copy_gate``
+     - ``finish_best_metric``, ``finish_best_levels``, ``finish_best_errors``
+     - a tone's 16th candidate is in the list register
+     - function
+   * - ``u_list_llr.u_counter_gate``
+     - ``held_minimum``, ``held_present``, ``held_best_bits``,
+       ``held_scale``, ``held_clip``, ``held_pad``
+     - the cycle after that
+     - function
+   * - ``u_list_llr.g_llr[n].u_llr_gate`` (32)
+     - LLR ``n`` of the word (``llr_q``)
+     - a present or rescored LLR of lane ``n`` is written
+     - function
+   * - ``u_llr_gate``
+     - ``llr_data``
+     - ``tone_llr_valid`` (the cycle before ``llr_valid``), or in reset
+     - function: ``llr_data`` holds between ``llr_valid`` pulses
+
+A tone's candidates reach a stage on 16 consecutive cycles, so the 14th
+and 16th candidates are counted from the tone's first. The list register
+is the stage of ``fsd_list_llr`` one cycle behind its input.
+
+.. list-table:: Clock gates of the top
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - the group loads when
+     - purpose
+   * - ``u_rld_in.g_entry[i].u_gate``, ``u_rxv_in.g_entry[i].u_gate`` (2 each)
+     - skid entry ``i`` of the stream
+     - a beat is accepted (``tvalid`` and ``tready``) into entry ``i``, or
+       in reset
+     - function
+   * - ``u_merge.g_fifo[e].g_entry[i].u_gate`` (30)
+     - entry ``i`` of engine ``e``'s LLR FIFO
+     - engine ``e``'s ``llr_valid`` writes entry ``i``, or in reset
+     - function
+   * - ``u_merge.u_out_gate``
+     - ``m_llr_tdata``
+     - the output register takes a word, or in reset
+     - function
+   * - ``u_merge.u_skid_gate``
+     - ``skid_data``
+     - a word leaves the FIFOs, or in reset
+     - function
+
+The entries of a skid buffer and of an LLR FIFO are written in turn from
+entry 0 after reset.
 
 Scan
 ----
