@@ -1,9 +1,10 @@
-# surviving mutants of the function runs, each synthesized from its mutated
-# RTL and proved against the unchanged RTL, or shown to differ where the
-# table expects it. Scan stays off, as in the function runs: with scan_en
-# free, every gate opens and a mutated enable shows.
+# surviving mutants of the function runs that the table gives a verdict,
+# each synthesized from its mutated RTL and proved against the unchanged
+# RTL, or shown to differ where the table expects it. Entries that a test
+# catches instead carry no verdict. Scan stays off, as in the function runs:
+# with scan_en free, every gate opens and a mutated enable shows.
 SURVIVORS := tests/cases/survivors/survivors.json
-SURVIVOR_NAMES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))))' $(SURVIVORS))
+SURVIVOR_NAMES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(name for name, entry in json.load(open(sys.argv[1])).items() if "expect" in entry))' $(SURVIVORS))
 PROOFS := $(BUILD)/proofs
 PROOF_WALL_S ?= 3600
 survivor_field = $$($(PYTHON) scripts/mutant_source.py $(SURVIVORS) $(1) - --field $(2))
