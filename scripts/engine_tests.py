@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Build the engine unit test in Verilator and run every line of tb/engine_runs.txt."""
 
+import argparse
 import json
 import os
 import pathlib
@@ -13,8 +14,19 @@ MODELS = ["rtl/models/fakeram7_64x256.sv", "rtl/models/fakeram7_128x64.sv",
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--replace", action="append", default=[], metavar="FILE",
+                        help="a changed copy of an RTL file, which stands in for the file of the same name")
+    options = parser.parse_args()
+
     design = json.load(open("designs/fsd_engine.json"))
     files = design["files"] + MODELS + ["tb/fsd_engine_tb.sv"]
+    for copy in options.replace:
+        names = [name for name in files if pathlib.Path(name).name == pathlib.Path(copy).name]
+        if len(names) != 1:
+            print(f"engine test: {copy} replaces no file of the engine")
+            return 1
+        files[files.index(names[0])] = copy
     BUILD.mkdir(parents=True, exist_ok=True)
     build = ["verilator", "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "--timescale", "1ns/1ps", "--top-module", "fsd_engine_tb", "-Mdir", str(BUILD),
@@ -29,6 +41,7 @@ def main():
         return 1
     failed = 0
     for plusargs in runs:
+        lines = []
         try:
             result = subprocess.run([str(BUILD / "Vfsd_engine_tb")] + plusargs + ["+period_ns=0.909"],
                                     capture_output=True, text=True, timeout=120)
@@ -41,6 +54,9 @@ def main():
             good, figures = False, ["timed out"]
         failed += not good
         print(f"{'PASS' if good else 'FAIL'}  {' '.join(plusargs)}  {' '.join(figures)}")
+        first_failure = next((line for line in lines if "BENCH FAIL" in line), "")
+        if not good and first_failure:
+            print("      " + first_failure)
     print(f"{len(runs) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
