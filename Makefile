@@ -203,6 +203,25 @@ $(addprefix release-,$(RELEASE_CONFIGS)): release-%:
 engine-test:
 	BUILD=$(BUILD) $(PYTHON) scripts/engine_tests.py
 
+# Each survivor that the table gives to the engine unit test must fail it,
+# with the failure that the table names.
+SURVIVOR_TESTS := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(name for name, entry in json.load(open(sys.argv[1])).items() if "fails_with" in entry))' $(SURVIVORS))
+
+.PHONY: survivor-tests
+survivor-tests:
+	@test -n "$(SURVIVOR_TESTS)" || { echo "survivor-tests: no entry names a failure" >&2; exit 1; }
+	@for name in $(SURVIVOR_TESTS); do \
+	    folder=$(BUILD)/survivor_tests/$$name; rm -rf $$folder; mkdir -p $$folder; \
+	    copy=$$($(PYTHON) scripts/mutant_source.py $(SURVIVORS) $$name $$folder/src) || exit 1; \
+	    expected=$$($(PYTHON) scripts/mutant_source.py $(SURVIVORS) $$name - --field fails_with); \
+	    BUILD=$$folder $(PYTHON) scripts/engine_tests.py --replace $$copy > $$folder/test.log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ]; then echo "survivor-tests: $$name passed the engine unit test" >&2; exit 1; fi; \
+	    if ! grep -q -F "$$expected" $$folder/test.log; then \
+	        echo "survivor-tests: $$name failed without \"$$expected\"" >&2; tail -5 $$folder/test.log; exit 1; fi; \
+	    echo "$$name: caught, $$(grep -c '^FAIL' $$folder/test.log) of $$(grep -c '^PASS\|^FAIL' $$folder/test.log) runs fail"; \
+	    grep -m1 -F "$$expected" $$folder/test.log; \
+	done
+
 # continuous integration
 .PHONY: ci
 ci:
