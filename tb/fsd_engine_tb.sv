@@ -334,7 +334,8 @@ module fsd_engine_tb;
 
   always @(posedge clk) begin
     if (running && llr_valid !== 1'b1 && llr_data !== llr_data_held)
-      fail($sformatf("llr_data changed without llr_valid: %h after %h", llr_data, llr_data_held));
+      fail($sformatf("clock gate u_llr_gate: llr_data changed without llr_valid: %h after %h", llr_data,
+                     llr_data_held));
     llr_data_held <= llr_data;
   end
 
@@ -406,6 +407,491 @@ module fsd_engine_tb;
                        cand_mem[cand_index][39:0], dut.u_list_llr.cand_metric, dut.u_list_llr.cand_levels));
       end
       cand_index++;
+    end
+  end
+
+  // clock gates of the engine
+  // A group may change at an edge only if the bench's own view of its load
+  // condition held in the cycle before that edge.
+  bit gate_armed = 1'b0;
+
+  always @(posedge clk)
+    gate_armed <= running;
+
+  function automatic bit gate_checked();
+    return running && gate_armed;
+  endfunction
+
+  function automatic void gate_fail(string gate, string register, string reason);
+    fail($sformatf("clock gate %s: %s changed without %s", gate, register, reason));
+  endfunction
+
+  // port registers and ring, as the engine sees them a cycle later
+  bit     rxv_registered = 1'b0;
+  bit     vector_waiting = 1'b0;
+  bit     rld_registered = 1'b0;
+  bit     rld_registered_bank = 1'b0;
+  bit     rld_registered_beat = 1'b0;
+  bit     tile_end_registered = 1'b0;
+  bit     tile_end_bank = 1'b0;
+  bit     load_bank_model = 1'b0;
+  bit     beat_model = 1'b0;
+  int     tile_ends_seen = 0;
+  bit     read_registered = 1'b0;
+  bit     read_bank_model = 1'b0;
+  int     read_tile = 0;
+  int     tile_reads = 0;
+
+  always @(posedge clk) begin
+    int tile;
+    int reads;
+
+    rxv_registered <= rxv_valid === 1'b1;
+    vector_waiting <= rxv_registered || (vector_waiting && dut.tone_read === 1'b1);
+    rld_registered <= rld_valid === 1'b1;
+    rld_registered_bank <= load_bank_model;
+    rld_registered_beat <= beat_model;
+    tile_end_registered <= rld_tile_end === 1'b1;
+    tile_end_bank <= load_bank_model;
+    read_registered <= dut.tone_read === 1'b1;
+
+    // beats alternate, and an empty tile leaves the load bank as it was
+    if (rld_valid === 1'b1)
+      beat_model <= !beat_model;
+    if (rld_tile_end === 1'b1) begin
+      beat_model <= 1'b0;
+      if (tile_ends_seen < tile_count && tile_tones[tile_ends_seen] != 0)
+        load_bank_model <= !load_bank_model;
+      tile_ends_seen <= tile_ends_seen + 1;
+    end
+
+    // every tone of a tile is read once for each symbol, empty tiles skipped
+    if (dut.tone_read === 1'b1) begin
+      tile = read_tile;
+      while (tile < tile_count && tile_tones[tile] == 0)
+        tile++;
+      reads = tile_reads + 1;
+      if (tile < tile_count && reads == 2 * tile_tones[tile]) begin
+        read_bank_model <= !read_bank_model;
+        tile++;
+        reads = 0;
+      end
+      read_tile <= tile;
+      tile_reads <= reads;
+    end
+  end
+
+  logic         hold_loads;
+  logic [127:0] vector_hold_seen;
+  logic         pad_hold_seen;
+  logic         pad_loads;
+  logic [127:0] pad_flags_seen;
+  logic         read_loads;
+  logic [255:0] beat0_seen;
+  logic [255:0] beat1_seen;
+  logic [127:0] vector_seen;
+  logic         pad_seen;
+  logic [22:0]  config_seen;
+
+  always @(posedge clk) begin
+    if (gate_checked() && !hold_loads) begin
+      if (dut.u_tile_buffer.vector_hold !== vector_hold_seen)
+        gate_fail("u_tile_buffer.u_hold_gate", "vector_hold", "a received vector in the port register");
+      if (dut.u_tile_buffer.pad_hold !== pad_hold_seen)
+        gate_fail("u_tile_buffer.u_hold_gate", "pad_hold", "a received vector in the port register");
+    end
+    if (gate_checked() && !pad_loads && dut.u_tile_buffer.pad_flags !== pad_flags_seen)
+      gate_fail("u_tile_buffer.u_pad_gate", "pad_flags", "a waiting vector");
+    if (gate_checked() && !read_loads) begin
+      if (dut.u_tile_buffer.beat0_q !== beat0_seen)
+        gate_fail("u_tile_buffer.u_beat0_gate", "beat0_q", "a tone read");
+      if (dut.u_tile_buffer.beat1_q !== beat1_seen)
+        gate_fail("u_tile_buffer.u_beat1_gate", "beat1_q", "a tone read");
+      if (dut.u_tile_buffer.vector_q !== vector_seen)
+        gate_fail("u_tile_buffer.u_vector_gate", "vector_q", "a tone read");
+      if (dut.u_tile_buffer.pad_q !== pad_seen)
+        gate_fail("u_tile_buffer.u_vector_gate", "pad_q", "a tone read");
+      if (dut.u_tile_buffer.config_q !== config_seen)
+        gate_fail("u_tile_buffer.u_vector_gate", "config_q", "a tone read");
+    end
+    hold_loads <= rxv_registered;
+    vector_hold_seen <= dut.u_tile_buffer.vector_hold;
+    pad_hold_seen <= dut.u_tile_buffer.pad_hold;
+    pad_loads <= vector_waiting;
+    pad_flags_seen <= dut.u_tile_buffer.pad_flags;
+    read_loads <= read_registered;
+    beat0_seen <= dut.u_tile_buffer.beat0_q;
+    beat1_seen <= dut.u_tile_buffer.beat1_q;
+    vector_seen <= dut.u_tile_buffer.vector_q;
+    pad_seen <= dut.u_tile_buffer.pad_q;
+    config_seen <= dut.u_tile_buffer.config_q;
+  end
+
+  // banks: configuration and the two r srams
+  // The depth is a variable so that Verilator keeps the address loop below,
+  // whose unrolled form doubles the build time.
+  int bank_depth = 64;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_check
+    logic         config_loads;
+    logic         beat0_access;
+    logic         beat1_access;
+    logic [22:0]  config_held_seen;
+    logic [255:0] beat0_read_seen;
+    logic [255:0] beat1_read_seen;
+    logic [255:0] beat0_memory_seen [64];
+    logic [255:0] beat1_memory_seen [64];
+    logic         beat0_memory_changed;
+    logic         beat1_memory_changed;
+
+    always @(posedge clk) begin
+      if (gate_checked() && !config_loads && dut.u_tile_buffer.g_bank[bank].config_held !== config_held_seen)
+        gate_fail($sformatf("u_tile_buffer.g_bank[%0d].u_config_gate", bank),
+                  "config_held", $sformatf("a tile end for bank %0d", bank));
+
+      beat0_memory_changed = 1'b0;
+      beat1_memory_changed = 1'b0;
+      for (int address = 0; address < bank_depth; address++) begin
+        beat0_memory_changed |= dut.u_tile_buffer.g_bank[bank].u_beat0_sram.u_macro.memory[address]
+                                !== beat0_memory_seen[address];
+        beat1_memory_changed |= dut.u_tile_buffer.g_bank[bank].u_beat1_sram.u_macro.memory[address]
+                                !== beat1_memory_seen[address];
+        beat0_memory_seen[address] <= dut.u_tile_buffer.g_bank[bank].u_beat0_sram.u_macro.memory[address];
+        beat1_memory_seen[address] <= dut.u_tile_buffer.g_bank[bank].u_beat1_sram.u_macro.memory[address];
+      end
+      if (gate_checked() && !beat0_access) begin
+        if (beat0_memory_changed)
+          gate_fail($sformatf("u_tile_buffer.g_bank[%0d].u_beat0_sram.u_clock_gate", bank), "memory", "an access");
+        if (dut.u_tile_buffer.g_bank[bank].u_beat0_sram.u_macro.rd_out !== beat0_read_seen)
+          gate_fail($sformatf("u_tile_buffer.g_bank[%0d].u_beat0_sram.u_clock_gate", bank), "rd_out", "an access");
+      end
+      if (gate_checked() && !beat1_access) begin
+        if (beat1_memory_changed)
+          gate_fail($sformatf("u_tile_buffer.g_bank[%0d].u_beat1_sram.u_clock_gate", bank), "memory", "an access");
+        if (dut.u_tile_buffer.g_bank[bank].u_beat1_sram.u_macro.rd_out !== beat1_read_seen)
+          gate_fail($sformatf("u_tile_buffer.g_bank[%0d].u_beat1_sram.u_clock_gate", bank), "rd_out", "an access");
+      end
+
+      config_loads <= tile_end_registered && tile_end_bank == 1'(bank);
+      beat0_access <= (dut.tone_read === 1'b1 && read_bank_model == 1'(bank))
+                      || (rld_registered && rld_registered_bank == 1'(bank) && !rld_registered_beat);
+      beat1_access <= (dut.tone_read === 1'b1 && read_bank_model == 1'(bank))
+                      || (rld_registered && rld_registered_bank == 1'(bank) && rld_registered_beat);
+      config_held_seen <= dut.u_tile_buffer.g_bank[bank].config_held;
+      beat0_read_seen <= dut.u_tile_buffer.g_bank[bank].u_beat0_sram.u_macro.rd_out;
+      beat1_read_seen <= dut.u_tile_buffer.g_bank[bank].u_beat1_sram.u_macro.rd_out;
+    end
+  end
+
+  // received-vector ring srams
+  logic        ring_access;
+  logic [63:0] ring_low_read_seen;
+  logic [63:0] ring_high_read_seen;
+  logic [63:0] ring_low_memory_seen [128];
+  logic [63:0] ring_high_memory_seen [128];
+
+  always @(posedge clk) begin
+    logic low_changed;
+    logic high_changed;
+
+    low_changed = 1'b0;
+    high_changed = 1'b0;
+    for (int address = 0; address < 128; address++) begin
+      low_changed |= dut.u_tile_buffer.u_ring_low_sram.u_macro.memory[address] !== ring_low_memory_seen[address];
+      high_changed |= dut.u_tile_buffer.u_ring_high_sram.u_macro.memory[address] !== ring_high_memory_seen[address];
+      ring_low_memory_seen[address] <= dut.u_tile_buffer.u_ring_low_sram.u_macro.memory[address];
+      ring_high_memory_seen[address] <= dut.u_tile_buffer.u_ring_high_sram.u_macro.memory[address];
+    end
+    if (gate_checked() && !ring_access) begin
+      if (low_changed)
+        gate_fail("u_tile_buffer.u_ring_low_sram.u_clock_gate", "memory", "an access");
+      if (dut.u_tile_buffer.u_ring_low_sram.u_macro.rd_out !== ring_low_read_seen)
+        gate_fail("u_tile_buffer.u_ring_low_sram.u_clock_gate", "rd_out", "an access");
+      if (high_changed)
+        gate_fail("u_tile_buffer.u_ring_high_sram.u_clock_gate", "memory", "an access");
+      if (dut.u_tile_buffer.u_ring_high_sram.u_macro.rd_out !== ring_high_read_seen)
+        gate_fail("u_tile_buffer.u_ring_high_sram.u_clock_gate", "rd_out", "an access");
+    end
+    ring_access <= dut.tone_read === 1'b1 || vector_waiting;
+    ring_low_read_seen <= dut.u_tile_buffer.u_ring_low_sram.u_macro.rd_out;
+    ring_high_read_seen <= dut.u_tile_buffer.u_ring_high_sram.u_macro.rd_out;
+  end
+
+  // expander
+  logic         tone_loads;
+  logic [127:0] expander_z_seen;
+  logic [1:0]   expander_code_seen;
+  logic [111:0] expander_column_seen;
+
+  always @(posedge clk) begin
+    if (gate_checked() && !tone_loads) begin
+      if (dut.u_expander.z !== expander_z_seen)
+        gate_fail("u_expander.u_tone_gate", "z", "tone_start");
+      if (dut.u_expander.code !== expander_code_seen)
+        gate_fail("u_expander.u_tone_gate", "code", "tone_start");
+      if (dut.u_expander.column !== expander_column_seen)
+        gate_fail("u_expander.u_tone_gate", "column", "tone_start");
+    end
+    tone_loads <= dut.tone_start === 1'b1;
+    expander_z_seen <= dut.u_expander.z;
+    expander_code_seen <= dut.u_expander.code;
+    expander_column_seen <= dut.u_expander.column;
+  end
+
+  // descent stages
+  // A change of the slice registers is allowed at the edge just before the
+  // tone's first candidate reaches the stage, so it is checked one edge late.
+  for (genvar layer = 1; layer <= 7; layer++) begin : g_stage_check
+    logic                                 first_now;
+    logic                                 cancel_loads;
+    logic [13:0]                          magnitude_seen;
+    logic [15:0]                          magnitude3_seen;
+    logic [16:0]                          magnitude5_seen;
+    logic [16:0]                          magnitude7_seen;
+    logic [1:0]                           code_seen;
+    logic [fsd_pkg::ENTRY_WIDTH*layer-1:0] column_seen;
+
+    assign first_now = dut.g_descent[layer].u_stage.in_valid === 1'b1
+                       && dut.g_descent[layer].u_stage.in_first === 1'b1;
+
+    always @(posedge clk) begin
+      if (gate_checked() && !first_now) begin
+        if (dut.g_descent[layer].u_stage.magnitude !== magnitude_seen)
+          gate_fail($sformatf("g_descent[%0d].u_stage.u_slice_gate", layer),
+                    "magnitude", "a first candidate in the next cycle");
+        if (dut.g_descent[layer].u_stage.magnitude3 !== magnitude3_seen)
+          gate_fail($sformatf("g_descent[%0d].u_stage.u_slice_gate", layer),
+                    "magnitude3", "a first candidate in the next cycle");
+        if (dut.g_descent[layer].u_stage.magnitude5 !== magnitude5_seen)
+          gate_fail($sformatf("g_descent[%0d].u_stage.u_slice_gate", layer),
+                    "magnitude5", "a first candidate in the next cycle");
+        if (dut.g_descent[layer].u_stage.magnitude7 !== magnitude7_seen)
+          gate_fail($sformatf("g_descent[%0d].u_stage.u_slice_gate", layer),
+                    "magnitude7", "a first candidate in the next cycle");
+        if (dut.g_descent[layer].u_stage.code !== code_seen)
+          gate_fail($sformatf("g_descent[%0d].u_stage.u_slice_gate", layer),
+                    "code", "a first candidate in the next cycle");
+      end
+      if (gate_checked() && !cancel_loads && dut.g_descent[layer].u_stage.column !== column_seen)
+        gate_fail($sformatf("g_descent[%0d].u_stage.u_cancel_gate", layer), "column", "a first candidate");
+      cancel_loads <= first_now;
+      magnitude_seen <= dut.g_descent[layer].u_stage.magnitude;
+      magnitude3_seen <= dut.g_descent[layer].u_stage.magnitude3;
+      magnitude5_seen <= dut.g_descent[layer].u_stage.magnitude5;
+      magnitude7_seen <= dut.g_descent[layer].u_stage.magnitude7;
+      code_seen <= dut.g_descent[layer].u_stage.code;
+      column_seen <= dut.g_descent[layer].u_stage.column;
+    end
+  end
+
+  // list and llr: the bench's own counts of the tone
+  localparam int RESCORE_LAST = 17;
+
+  int                    tone_cycle = 0;
+  int                    cand_position = 0;
+  int                    list_position = 0;
+  fsd_pkg::metric_t      best_so_far;
+  logic [RESCORE_LAST:1] finish_history = '0;
+
+  logic cand_valid_now;
+  logic list_valid_now;
+  logic load_capture;
+  logic first_candidate;
+  logic load_rescore_r;
+  logic load_best;
+  logic load_finish;
+  logic load_best_copy;
+  logic load_counter;
+
+  assign cand_valid_now = dut.u_list_llr.cand_valid === 1'b1;
+  assign list_valid_now = dut.u_list_llr.list_valid === 1'b1;
+  assign load_capture = tone_cycle == 16;
+  assign first_candidate = cand_valid_now && cand_position == 0;
+  assign load_rescore_r = cand_valid_now && cand_position == 13;
+  assign load_best = cand_valid_now && (cand_position == 0 || dut.u_list_llr.cand_metric < best_so_far);
+  assign load_finish = cand_valid_now && cand_position == 15;
+  assign load_best_copy = list_valid_now && list_position == 15;
+  assign load_counter = finish_history[1];
+
+  // tone_cycle counts the cycles of a tone, tone_start being cycle 1
+  always @(posedge clk) begin
+    if (dut.tone_start === 1'b1)
+      tone_cycle <= 2;
+    else if (tone_cycle != 0)
+      tone_cycle <= tone_cycle == 16 ? 0 : tone_cycle + 1;
+    if (cand_valid_now)
+      cand_position <= (cand_position + 1) % BRANCHES;
+    if (list_valid_now)
+      list_position <= (list_position + 1) % BRANCHES;
+    if (load_best)
+      best_so_far <= dut.u_list_llr.cand_metric;
+    finish_history <= {finish_history[RESCORE_LAST-1:1], load_best_copy};
+  end
+
+  localparam string COUNTER_REASON = "the cycle after the 16th candidate in the list register";
+
+  logic         capture_loads;
+  logic         rescore_r_loads;
+  logic         best_loads;
+  logic         finish_loads;
+  logic         best_copy_loads;
+  logic         counter_loads;
+  logic [31:0]  held_config_seen;
+  logic [503:0] held_r_seen;
+  logic [31:0]  list_config_seen;
+  logic [503:0] rescore_r_seen;
+  logic [23:0]  best_metric_seen;
+  logic [39:0]  best_levels_seen;
+  logic [167:0] best_errors_seen;
+  logic [27:0]  finish_map_seen;
+  logic [9:0]   finish_scale_seen;
+  logic [4:0]   finish_clip_seen;
+  logic         finish_pad_seen;
+  logic [23:0]  finish_best_metric_seen;
+  logic [39:0]  finish_best_levels_seen;
+  logic [167:0] finish_best_errors_seen;
+  logic [23:0]  held_minimum_seen [32];
+  logic [31:0]  held_present_seen;
+  logic [31:0]  held_best_bits_seen;
+  logic [9:0]   held_scale_seen;
+  logic [4:0]   held_clip_seen;
+  logic         held_pad_seen;
+
+  always @(posedge clk) begin
+    logic minimum_changed;
+
+    if (gate_checked() && !capture_loads) begin
+      if (dut.u_list_llr.held_config !== held_config_seen)
+        gate_fail("u_list_llr.u_capture_gate", "held_config", "the 16th cycle of a tone");
+      if (dut.u_list_llr.held_r !== held_r_seen)
+        gate_fail("u_list_llr.u_capture_gate", "held_r", "the 16th cycle of a tone");
+    end
+    if (gate_checked() && !first_candidate && dut.u_list_llr.list_config !== list_config_seen)
+      gate_fail("u_list_llr.u_list_gate", "list_config", "a first candidate in the next cycle");
+    if (gate_checked() && !rescore_r_loads && dut.u_list_llr.rescore_r !== rescore_r_seen)
+      gate_fail("u_list_llr.u_rescore_r_gate", "rescore_r", "the 14th candidate");
+    if (gate_checked() && !best_loads) begin
+      if (dut.u_list_llr.best_metric !== best_metric_seen)
+        gate_fail("u_list_llr.u_best_gate", "best_metric", "a first or lower candidate");
+      if (dut.u_list_llr.best_levels !== best_levels_seen)
+        gate_fail("u_list_llr.u_best_gate", "best_levels", "a first or lower candidate");
+      if (dut.u_list_llr.best_errors !== best_errors_seen)
+        gate_fail("u_list_llr.u_best_gate", "best_errors", "a first or lower candidate");
+    end
+    if (gate_checked() && !finish_loads) begin
+      if (dut.u_list_llr.finish_map !== finish_map_seen)
+        gate_fail("u_list_llr.u_finish_gate", "finish_map", "the 16th candidate");
+      if (dut.u_list_llr.finish_scale !== finish_scale_seen)
+        gate_fail("u_list_llr.u_finish_gate", "finish_scale", "the 16th candidate");
+      if (dut.u_list_llr.finish_clip !== finish_clip_seen)
+        gate_fail("u_list_llr.u_finish_gate", "finish_clip", "the 16th candidate");
+      if (dut.u_list_llr.finish_pad !== finish_pad_seen)
+        gate_fail("u_list_llr.u_finish_gate", "finish_pad", "the 16th candidate");
+    end
+    if (gate_checked() && !best_copy_loads) begin
+      if (dut.u_list_llr.finish_best_metric !== finish_best_metric_seen)
+        gate_fail("u_list_llr.u_best_copy_gate", "finish_best_metric", "the 16th candidate in the list register");
+      if (dut.u_list_llr.finish_best_levels !== finish_best_levels_seen)
+        gate_fail("u_list_llr.u_best_copy_gate", "finish_best_levels", "the 16th candidate in the list register");
+      if (dut.u_list_llr.finish_best_errors !== finish_best_errors_seen)
+        gate_fail("u_list_llr.u_best_copy_gate", "finish_best_errors", "the 16th candidate in the list register");
+    end
+
+    minimum_changed = 1'b0;
+    for (int lane = 0; lane < 32; lane++) begin
+      minimum_changed |= dut.u_list_llr.held_minimum[lane] !== held_minimum_seen[lane];
+      held_minimum_seen[lane] <= dut.u_list_llr.held_minimum[lane];
+    end
+    if (gate_checked() && !counter_loads) begin
+      if (minimum_changed)
+        gate_fail("u_list_llr.u_counter_gate", "held_minimum", COUNTER_REASON);
+      if (dut.u_list_llr.held_present !== held_present_seen)
+        gate_fail("u_list_llr.u_counter_gate", "held_present", COUNTER_REASON);
+      if (dut.u_list_llr.held_best_bits !== held_best_bits_seen)
+        gate_fail("u_list_llr.u_counter_gate", "held_best_bits", COUNTER_REASON);
+      if (dut.u_list_llr.held_scale !== held_scale_seen)
+        gate_fail("u_list_llr.u_counter_gate", "held_scale", COUNTER_REASON);
+      if (dut.u_list_llr.held_clip !== held_clip_seen)
+        gate_fail("u_list_llr.u_counter_gate", "held_clip", COUNTER_REASON);
+      if (dut.u_list_llr.held_pad !== held_pad_seen)
+        gate_fail("u_list_llr.u_counter_gate", "held_pad", COUNTER_REASON);
+    end
+
+    capture_loads <= load_capture;
+    rescore_r_loads <= load_rescore_r;
+    best_loads <= load_best;
+    finish_loads <= load_finish;
+    best_copy_loads <= load_best_copy;
+    counter_loads <= load_counter;
+    held_config_seen <= dut.u_list_llr.held_config;
+    held_r_seen <= dut.u_list_llr.held_r;
+    list_config_seen <= dut.u_list_llr.list_config;
+    rescore_r_seen <= dut.u_list_llr.rescore_r;
+    best_metric_seen <= dut.u_list_llr.best_metric;
+    best_levels_seen <= dut.u_list_llr.best_levels;
+    best_errors_seen <= dut.u_list_llr.best_errors;
+    finish_map_seen <= dut.u_list_llr.finish_map;
+    finish_scale_seen <= dut.u_list_llr.finish_scale;
+    finish_clip_seen <= dut.u_list_llr.finish_clip;
+    finish_pad_seen <= dut.u_list_llr.finish_pad;
+    finish_best_metric_seen <= dut.u_list_llr.finish_best_metric;
+    finish_best_levels_seen <= dut.u_list_llr.finish_best_levels;
+    finish_best_errors_seen <= dut.u_list_llr.finish_best_errors;
+    held_present_seen <= dut.u_list_llr.held_present;
+    held_best_bits_seen <= dut.u_list_llr.held_best_bits;
+    held_scale_seen <= dut.u_list_llr.held_scale;
+    held_clip_seen <= dut.u_list_llr.held_clip;
+    held_pad_seen <= dut.u_list_llr.held_pad;
+  end
+
+  // per-bit minima, with the bench's own minimum and presence of each value
+  for (genvar lane = 0; lane < 32; lane++) begin : g_lane_check
+    for (genvar value = 0; value < 2; value++) begin : g_value_check
+      fsd_pkg::metric_t own_minimum;
+      bit               own_present = 1'b0;
+      logic             list_bit;
+      fsd_pkg::metric_t list_metric;
+      logic             load_minimum;
+      logic             minimum_loads;
+      fsd_pkg::metric_t minimum_seen;
+
+      assign list_bit = dut.u_list_llr.list_bits[lane];
+      assign list_metric = dut.u_list_llr.list_metric[lane/8];
+      assign load_minimum = list_valid_now && list_bit === 1'(value)
+                            && (list_position == 0 || !own_present || list_metric < own_minimum);
+
+      always @(posedge clk) begin
+        if (gate_checked() && !minimum_loads
+            && dut.u_list_llr.g_lane[lane].g_value[value].value_minimum !== minimum_seen)
+          gate_fail($sformatf("u_list_llr.g_lane[%0d].g_value[%0d].u_minimum_gate", lane, value), "value_minimum",
+                    "a first, new or lower candidate of its value");
+        if (load_minimum)
+          own_minimum <= list_metric;
+        if (list_valid_now)
+          own_present <= list_bit === 1'(value) || (own_present && list_position != 0);
+        minimum_loads <= load_minimum;
+        minimum_seen <= dut.u_list_llr.g_lane[lane].g_value[value].value_minimum;
+      end
+    end
+  end
+
+  // llr lanes: each is written in its own slot after the candidates or in
+  // one of the eight rescore cycles
+  localparam int PRESENT_WRITE = 4;
+  localparam int RESCORE_FIRST = 10;
+
+  for (genvar lane = 0; lane < 32; lane++) begin : g_llr_check
+    logic       load_llr;
+    logic       llr_loads;
+    logic [5:0] llr_seen;
+
+    assign load_llr = finish_history[PRESENT_WRITE + lane / 3] || |finish_history[RESCORE_LAST:RESCORE_FIRST];
+
+    always @(posedge clk) begin
+      if (gate_checked() && !llr_loads && dut.u_list_llr.g_llr[lane].llr_q !== llr_seen)
+        gate_fail($sformatf("u_list_llr.g_llr[%0d].u_llr_gate", lane), "llr_q", "a write of its LLR");
+      llr_loads <= load_llr;
+      llr_seen <= dut.u_list_llr.g_llr[lane].llr_q;
     end
   end
 `endif

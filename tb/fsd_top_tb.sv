@@ -1210,6 +1210,127 @@ module fsd_top_tb;
     end
   endtask
 
+  // clock gates of the top
+  // The names exist only in the RTL, so the netlist runs of the sign-off
+  // leave this out. A group may change at an edge only when the bench's own
+  // view of its load condition held in the cycle before that edge.
+`ifdef GATE_CHECKS
+  localparam int GATE_ENGINES = 6;
+  localparam int FIFO_ENTRIES = 5;
+  localparam int RESET_SETTLE = 8;
+
+  // The units leave reset a few edges after the pin rises, and no beat or
+  // LLR word reaches them before then, so the bench holds its own write
+  // pointers at entry 0 over the same span and checks nothing in it.
+  int gate_clear = 0;
+  bit gate_armed = 1'b0;
+
+  always @(posedge clk) begin
+    gate_clear <= rst_n !== 1'b1 ? 0 : gate_clear + (gate_clear < RESET_SETTLE);
+    gate_armed <= armed && gate_clear == RESET_SETTLE;
+  end
+
+  function automatic bit gate_checked();
+    return armed && gate_armed;
+  endfunction
+
+  function automatic void gate_fail(string gate, string register, string reason);
+    fail($sformatf("clock gate %s: %s changed without %s", gate, register, reason));
+  endfunction
+
+  initial
+    if ($bits(dut.engine_llr_valid) != GATE_ENGINES)
+      fail($sformatf("the clock-gate checks cover %0d engines, the top has %0d", GATE_ENGINES,
+                     $bits(dut.engine_llr_valid)));
+
+  // skid entries of both streams
+  logic rld_accept;
+  logic rxv_accept;
+  bit   rld_pointer = 1'b0;
+  bit   rxv_pointer = 1'b0;
+
+  assign rld_accept = s_rld_tvalid === 1'b1 && s_rld_tready === 1'b1;
+  assign rxv_accept = s_rxv_tvalid === 1'b1 && s_rxv_tready === 1'b1;
+
+  always @(posedge clk) begin
+    if (gate_clear < RESET_SETTLE) begin
+      rld_pointer <= 1'b0;
+      rxv_pointer <= 1'b0;
+    end else begin
+      rld_pointer <= rld_pointer ^ rld_accept;
+      rxv_pointer <= rxv_pointer ^ rxv_accept;
+    end
+  end
+
+  for (genvar index = 0; index < 2; index++) begin : g_skid_check
+    logic         rld_loads;
+    logic         rxv_loads;
+    logic [256:0] rld_seen;
+    logic [128:0] rxv_seen;
+
+    always @(posedge clk) begin
+      if (gate_checked() && !rld_loads && dut.u_rld_in.g_entry[index].storage !== rld_seen)
+        gate_fail($sformatf("u_rld_in.g_entry[%0d].u_gate", index), "storage",
+                  $sformatf("a beat accepted into entry %0d", index));
+      if (gate_checked() && !rxv_loads && dut.u_rxv_in.g_entry[index].storage !== rxv_seen)
+        gate_fail($sformatf("u_rxv_in.g_entry[%0d].u_gate", index), "storage",
+                  $sformatf("a beat accepted into entry %0d", index));
+      rld_loads <= rld_accept && rld_pointer == 1'(index);
+      rxv_loads <= rxv_accept && rxv_pointer == 1'(index);
+      rld_seen <= dut.u_rld_in.g_entry[index].storage;
+      rxv_seen <= dut.u_rxv_in.g_entry[index].storage;
+    end
+  end
+
+  // llr fifo entries of every engine
+  for (genvar engine = 0; engine < GATE_ENGINES; engine++) begin : g_fifo_check
+    logic llr_valid;
+    int   write_entry = 0;
+
+    assign llr_valid = dut.engine_llr_valid[engine] === 1'b1;
+
+    always @(posedge clk) begin
+      if (gate_clear < RESET_SETTLE)
+        write_entry <= 0;
+      else if (llr_valid)
+        write_entry <= (write_entry + 1) % FIFO_ENTRIES;
+    end
+
+    for (genvar index = 0; index < FIFO_ENTRIES; index++) begin : g_entry_check
+      logic         entry_loads;
+      logic [191:0] entry_seen;
+
+      always @(posedge clk) begin
+        if (gate_checked() && !entry_loads && dut.u_merge.g_fifo[engine].g_entry[index].storage !== entry_seen)
+          gate_fail($sformatf("u_merge.g_fifo[%0d].g_entry[%0d].u_gate", engine, index), "storage",
+                    $sformatf("llr_valid of engine %0d writing entry %0d", engine, index));
+        entry_loads <= llr_valid && write_entry == index;
+        entry_seen <= dut.u_merge.g_fifo[engine].g_entry[index].storage;
+      end
+    end
+  end
+
+  // output and skid registers of the merge
+  logic         merge_pop;
+  logic         out_loads;
+  logic         skid_loads;
+  logic [191:0] out_seen;
+  logic [191:0] skid_seen;
+
+  assign merge_pop = dut.u_merge.pop === 1'b1;
+
+  always @(posedge clk) begin
+    if (gate_checked() && !out_loads && m_llr_tdata !== out_seen)
+      gate_fail("u_merge.u_out_gate", "m_llr_tdata", "a word taken by the output register");
+    if (gate_checked() && !skid_loads && dut.u_merge.skid_data !== skid_seen)
+      gate_fail("u_merge.u_skid_gate", "skid_data", "a word leaving the FIFOs");
+    out_loads <= (m_llr_tvalid !== 1'b1 || m_llr_tready === 1'b1) && (dut.u_merge.skid_valid === 1'b1 || merge_pop);
+    skid_loads <= merge_pop;
+    out_seen <= m_llr_tdata;
+    skid_seen <= dut.u_merge.skid_data;
+  end
+`endif
+
   // main sequence
   initial begin
     $timeformat(-9, 3, " ns", 0);
