@@ -203,6 +203,11 @@ $(addprefix release-,$(RELEASE_CONFIGS)): release-%:
 engine-test:
 	BUILD=$(BUILD) $(PYTHON) scripts/engine_tests.py
 
+# top testbench with its clock-gate checks, every run of tb/top_runs.txt
+.PHONY: top-test
+top-test:
+	BUILD=$(BUILD) $(PYTHON) scripts/top_tests.py
+
 # Each survivor that the table gives to the engine unit test must fail it,
 # with the failure that the table names.
 SURVIVOR_TESTS := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(name for name, entry in json.load(open(sys.argv[1])).items() if "fails_with" in entry))' $(SURVIVORS))

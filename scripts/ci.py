@@ -29,6 +29,8 @@ FUNCTION_TOP = [
 FLOW_STEPS = [
     ("model tests", "python3 -m pytest -q tests/test_model.py"),
     ("engine unit test", f"BUILD={FLOW} python3 scripts/engine_tests.py"),
+    ("surviving mutants caught by the engine unit test", f"make BUILD={FLOW} survivor-tests"),
+    ("top testbench with clock-gate checks", f"BUILD={FLOW} python3 scripts/top_tests.py"),
     ("four-state reset simulation", f"make BUILD={FLOW} reset-x reset-x-test"),
     ("engine synthesis", f"make BUILD={FLOW} synth-engine"),
     ("engine flow through global placement to detailed placement",
