@@ -708,7 +708,8 @@ at 1. Every other gate is needed by the function.
      - function: a vector waits there while its ring write meets a tone read
    * - ``u_tile_buffer.g_bank[b].u_config_gate`` (2)
      - bank ``b``'s configuration
-     - the cycle after ``rld_tile_end`` closes bank ``b``, or in reset
+     - the cycle after ``rld_tile_end`` while bank ``b`` is the bank being
+       loaded (an empty tile leaves it so), or in reset
      - function
    * - ``u_tile_buffer.u_pad_gate``
      - the ring's 128 pad flags
