@@ -1250,9 +1250,17 @@ Two behaviors of the engine ports are checked beside the LLR values:
 ``llr_data`` holds its word from one ``llr_valid`` to the next, and a
 tone's LLR word reaches ``llr_data`` at most 64 cycles after its R is read.
 
-The clock gates that only save power, and constants that no input can
-reach, leave mutants that no port shows. Each is listed in
-``tests/cases/survivors/survivors.json`` with the change it makes, and
-``make mutant-proofs`` synthesizes it and proves it equivalent to the
-unchanged RTL at the level where the function runs draw it, or shows
-that it differs where a test at another level catches it.
+The clock-gating table of Clock gating is checked in both testbenches: in
+every cycle in which a group's load condition is false, every register of
+the group keeps its value. The engine's checks run in its unit test and the
+top's in the top bench's own RTL runs, since neither set of names exists in
+a netlist.
+
+Constants that no input can reach leave mutants that no port shows, and so
+can a gate that loads a group in cycles in which nothing reads it. Each
+such survivor of the sign-off's function runs is listed in
+``tests/cases/survivors/survivors.json`` with the change it makes and its
+answer. ``make mutant-proofs`` synthesizes each entry that has a verdict and
+proves it equivalent to the unchanged RTL, or shows that it differs where a
+test at another level catches it. ``make survivor-tests`` runs each entry
+that names a failure through the engine unit test, which must fail with it.
