@@ -139,25 +139,34 @@ column, which drives that column's two engine clock pins and the strip's
 registers beneath them. ``pclk`` serves only the register block at the
 strip's west end.
 
+The figures come from release 1.3's routed top with extracted wires, and
+hold for both revisions, since the ECO keeps the tree. Sign-off's clocks
+check gives the mean arrival at the port registers without derates, from
+which the port budgets count, and the flow's clock report the late arrival
+with the 5% derate.
+
 .. list-table::
    :header-rows: 1
 
-   * - clock figure (both revisions, since the ECO keeps the tree)
+   * - clock figure
      - SS
      - FF
-   * - ``clk`` at the top's registers, mean of the late arrivals
-     - 684.5 ps
-     - 447.3 ps
-   * - spread at the top's registers
-     - 72.0 ps
-     - 65.2 ps
-   * - spread at the port registers
-     - 10.7 ps
-     - 9.8 ps
-   * - ``clk`` at the engine clock pins
-     - 382 to 467 ps
-     - 251 to 307 ps
-   * - engine insertion delay
+   * - ``clk`` at the port registers, mean (sign-off)
+     - 658.8 ps
+     - 436.5 ps
+   * - farthest port register from that mean (sign-off)
+     - 13.0 ps
+     - 14.4 ps
+   * - ``pclk`` at the register block, mean (sign-off)
+     - 766.6 ps
+     - 381.6 ps
+   * - ``clk`` at every top register, least to most (clock report)
+     - 646.5 to 732.2 ps
+     - 411.1 to 492.5 ps
+   * - ``clk`` at the engine clock pins (clock report)
+     - 386.9 to 475.0 ps
+     - 255.7 to 314.9 ps
+   * - engine insertion delay, mean (sign-off)
      - 240 ps
      - 147 ps
 

@@ -1095,21 +1095,33 @@ does not shrink at FF, keep the engines' registers from being clocked
 ahead of the strip's at FF. ``pclk`` serves only the register block at the
 strip's west end.
 
+The clock figures below come from the routed top of release 1.3, with
+extracted wires. Sign-off's clocks check measures the mean arrival at the
+port registers without derates, and the port budgets count from it. The
+flow's clock report (``make top-clock-report``) gives the late arrival at
+every register with the constraints' 5% derate.
+
 .. list-table::
    :header-rows: 1
 
-   * - clock figure, extracted wires
+   * - clock figure
      - SS
      - FF
-   * - ``clk`` at the top's registers, mean (least to most)
-     - 684.5 ps (644.1 to 716.1)
-     - 447.3 ps (407.7 to 472.9)
-   * - spread at the port registers
-     - 10.7 ps
-     - 9.8 ps
-   * - ``clk`` at the engine clock pins
-     - 382 to 467 ps
-     - 251 to 307 ps
+   * - ``clk`` at the port registers, mean (sign-off)
+     - 658.8 ps
+     - 436.5 ps
+   * - farthest port register from that mean (sign-off)
+     - 13.0 ps
+     - 14.4 ps
+   * - ``clk`` at the port registers, mean (clock report)
+     - 686.7 ps
+     - 447.6 ps
+   * - ``clk`` at every top register, mean (least to most) (clock report)
+     - 693.9 ps (646.5 to 732.2)
+     - 456.6 ps (411.1 to 492.5)
+   * - ``clk`` at the engine clock pins (clock report)
+     - 386.9 to 475.0 ps
+     - 255.7 to 314.9 ps
 
 The latency at the top's registers is set by the engines' own 206 to
 252 ps at SS, which every other branch is padded to, below a trunk of
