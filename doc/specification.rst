@@ -1074,9 +1074,10 @@ The engine's tree is built on M5 from BUFx12f and BUFx16f LVT buffers
 under a BUFx24 root, with a skew target of 30 ps. Each SRAM has a clock
 gate of its own that is a sink of the register tree, so the SRAMs are
 balanced with the flops around them instead of forming a macro tree of
-their own. In the release run the routed engine has an insertion delay of
-240 ps at SS, 180 ps at TT and 147 ps at FF, 28 ps of skew and a clock slew
-of at most 32 ps.
+their own. In release 1.3's sign-off run (the engine's layout is that of
+release 1.1) the clock reaches the engine's port registers 240 ps after the
+pin at SS, 180 ps at TT and 147 ps at FF (sign-off's mean), with 28.3 ps of
+skew between registers and a clock slew of at most 32.3 ps.
 
 The top's ``clk`` enters on the west edge and runs on a trunk of BUFx16f
 stages, 105 um apart on M6 and M7 at twice the width and spacing, along
