@@ -460,12 +460,52 @@ capacity. The commit is the one whose files made the run.
      - 0
      - 5,126
      - 22aa0ec
+   * - release 1.3, clean checkout
+     - engine
+     - sign-off
+     - +21.0
+     - 0
+     - +9.2
+     - n/a
+     - 0
+     - 8,677
+     - 1f75fff
+   * - release 1.3, clean checkout
+     - top
+     - sign-off
+     - +57.3
+     - 0
+     - +4.9
+     - 5
+     - 0
+     - 5,126
+     - 1f75fff
+   * - release 1.3 ECO, 0.877 ns
+     - engine
+     - sign-off
+     - +14.2
+     - 0
+     - +9.0
+     - n/a
+     - 0
+     - 8,678
+     - 1f75fff
+   * - release 1.3 ECO, 0.877 ns
+     - top
+     - sign-off, frozen open (``tool:`` row)
+     - +25.3
+     - 0
+     - +4.9
+     - n/a
+     - 0
+     - 5,126
+     - 1f75fff
 
 The records of these runs are ``first_synthesis.rst``,
 ``eight_engine_placement.rst``, ``six_engine_placement.rst``,
 ``engine_first_route.rst``, ``engine_signoff.rst``,
 ``top_first_route.rst``, ``top_signoff.rst``, ``output_load_rebuild.rst``,
-``eco_1140.rst``, ``closure_rebuild.rst``, ``release_1_0.rst``, ``top_clock_rebuild.rst``, ``release_1_1.rst`` and ``release_1_2.rst``. The closure rows' overflow is
+``eco_1140.rst``, ``closure_rebuild.rst``, ``release_1_0.rst``, ``top_clock_rebuild.rst``, ``release_1_1.rst``, ``release_1_2.rst`` and ``release_1_3.rst``. The closure rows' overflow is
 the top's marker count of the global-route report. From the clock tree on, hold is the worse of SS
 and FF, overflow counts edges over the router's adjusted capacity, and DRC
 is the router's marker count or, for a sign-off run, the deck's.
