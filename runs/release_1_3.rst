@@ -264,9 +264,14 @@ CI
 --
 
 CI gained two steps in its flow lane: ``make survivor-tests`` and
-``scripts/top_tests.py``. Run alone through ``scripts/ci.py`` beside the
-release runs, they passed in 28 s and 44 s. The whole CI was not run by
-hand for this release.
+``scripts/top_tests.py``. With the machine otherwise idle after the runs
+above, ``.ci/run`` ran from a clean clone of commit 96a4206 with no HOME
+set, and its 17 steps passed in 540 s (9 min 6 s with the package
+installs), against 499 s for release 1.2. The two new steps took 31 s and
+52 s, and the engine unit test with its new checks 21 s. They run in the
+flow lane, which ends well before the top's function lane (540 s here,
+499 s in release 1.2), so the spread between runs of that lane, not the
+new steps, sets the difference.
 
 Not checked
 -----------
