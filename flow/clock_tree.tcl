@@ -21,53 +21,8 @@ if {[info exists clock_trunk_cell]} {
     -max_skew $clock_max_skew -no_gate_clones
 }
 
-# Each engine's clock pin gets a few buffers after the tree, so that its
-# registers are not clocked ahead of the top's at the fast corner.
-if {[info exists engine_clock_delay]} {
-  set block [ord::get_db_block]
-  set south_row [expr {1 << 30}]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set south_row [expr {min($south_row, [[$inst getBBox] yMin])}]
-    }
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  set delayed 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set row [expr {[$box yMin] == $south_row ? "south" : "north"}]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {[$box yMin] / double($dbu) - 2.0}]
-    set pin [get_pins "[string map {\\ {}} [$inst getName]]/clk"]
-    foreach cell [dict get $engine_clock_delay $row] {
-      insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
-        -buffer_name engine_clock_delay -net_name engine_clock_delay
-      incr delayed
-    }
-  }
-  puts "$delayed engine clock delay buffers"
-}
-
-# In scan test pclk runs in phase with clk, so a chain at the root of its
-# tree brings the register block to the core's insertion delay.
-if {[info exists pclk_clock_delay]} {
-  set block [ord::get_db_block]
-  set port [$block findBTerm pclk]
-  set box [$port getBBox]
-  set dbu [$block getDbUnitsPerMicron]
-  set location [list [expr {[$box xMax] / double($dbu) + 2.0}] [expr {[$box yMin] / double($dbu)}]]
-  set root_pins {}
-  foreach iterm [[$port getNet] getITerms] {
-    lappend root_pins [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
-  }
-  foreach cell $pclk_clock_delay {
-    insert_buffer -buffer_cell $cell -load_pins $root_pins -location $location \
-      -buffer_name pclk_clock_delay -net_name pclk_clock_delay
-  }
-  puts "[llength $pclk_clock_delay] pclk clock delay cells ahead of [llength $root_pins] pins"
+if {[info exists clock_trunk_cell]} {
+  source [file dirname [info script]]/clock_balance.tcl
 }
 
 # Port budgets count from the mean arrival at the registers, which exists

@@ -34,8 +34,9 @@ foreach inst [$block getInsts] {
 set trunk_y [expr {([$core yMin] + $south_row) / 2}]
 set step [expr {round($clock_trunk_step * $dbu)}]
 
-# trunk wires at twice the width and spacing
-create_ndr -name clock_trunk -width *2 -spacing *2
+# trunk wires at three times the width and twice the spacing, since the
+# horizontal trunk runs on M6, whose resistance sets most of its delay
+create_ndr -name clock_trunk -width *3 -spacing *2
 
 proc trunk_buffer {name x y input} {
   set inst [odb::dbInst_create $::block $::trunk_master $name]
@@ -71,16 +72,18 @@ foreach x [stations [expr {[$core xMin] + 2 * $dbu}] $middle] {
 }
 set center $net
 
-# Every branch has the wire length and the buffers of the longest, so the
-# taps are balanced at every corner.  A nearer tap is reached by a detour:
-# its branch runs away from the middle and turns back, and the middle
-# column's runs east and back.
+# Every branch has the buffers of the longest.  Where a branch has two
+# stages or more, a nearer tap is reached by a detour, which runs away from
+# the middle and turns back, so the taps are balanced at every corner.  A
+# branch of one stage has no turn, and flow/clock_balance.tcl makes up for
+# the early middle tap.
 set reach 0
 foreach x $column_centers {
   set reach [expr {max($reach, abs($x - $middle))}]
 }
 set depth [llength [stations $middle [expr {$middle + $reach}]]]
 set taps {}
+set tap_points {}
 set column 0
 foreach x $column_centers {
   set direction [expr {$x >= $middle ? 1 : -1}]
@@ -97,11 +100,15 @@ foreach x $column_centers {
     set net [trunk_buffer clk_branch_${column}_$level $point $trunk_y $net]
   }
   lappend taps $net
+  lappend tap_points [list $x $trunk_y]
   incr column
 }
 
-# each sink moves to the tap of its column
+# Each register sink moves to the tap of its column.  The engines' clock
+# pins leave the net, because the tree builder puts them four or five levels
+# below a tap; flow/clock_balance.tcl joins them to the taps after the tree.
 set moved 0
+set engine_clock_pins {}
 foreach iterm $sinks {
   set box [[$iterm getInst] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -112,6 +119,10 @@ foreach iterm $sinks {
     }
   }
   $iterm disconnect
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend engine_clock_pins [list $iterm $nearest]
+    continue
+  }
   $iterm connect [lindex $taps $nearest]
   incr moved
 }
@@ -123,7 +134,7 @@ foreach inst $trunk_cells {
     $net setDoNotTouch 1
   }
 }
-puts "clock trunk: [llength $taps] taps, $moved sinks moved, trunk at y [expr {$trunk_y / double($dbu)}] um"
+puts "clock trunk: [llength $taps] taps, $moved sinks moved, [llength $engine_clock_pins] engine pins held back, trunk at y [expr {$trunk_y / double($dbu)}] um"
 
 # Trees behind the clock gates are built first, so that the trees below the
 # taps are balanced against their insertion delay.

@@ -102,36 +102,39 @@ set setup_margin 10
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 
 # clock tree
-# A trunk of buffers 105 um apart, on M6 and M7 at twice the width and
-# spacing, reaches a tap under each column (flow/clock_trunk.tcl).  The
-# trees below the taps are balanced against the insertion delay of the
-# engines' timing views.  BUFx16f stages were 24 ps faster over the 524 um
-# to the outer taps than BUFx24, whose own delay is larger.
+# A trunk of BUFx16f stages up to 210 um apart, on M6 and M7, reaches a tap
+# under each column (flow/clock_trunk.tcl).  Stages of 210 um reached the
+# outer taps 25 ps sooner than stages of 105 um (254 against 279 ps at SS,
+# extracted).  The horizontal trunk runs on M6, whose resistance sets most of
+# its delay, so its wires are three times as wide as the layer's own.
 set clock_trunk_cell BUFx16f_ASAP7_75t_L
-set clock_trunk_step 105
+set clock_trunk_step 210
 set clock_trunk_layers {M6 M7}
 set clock_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
-# Balanced at the slow corner, the engines' registers came 43 ps (south
-# row) and 22 ps (north row) ahead of the strip's at the fast corner, where
-# the engines' own trees are relatively faster, and that cost about 1,700
-# hold buffers on the LLR buses.  The north row's pins sit behind 137 um of
-# M7, whose delay does not shrink at the fast corner, so they need less.
-set engine_clock_delay {
-  south {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-  north {BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-}
-# In scan test pclk runs in phase with clk, whose registers sit about 570 ps
-# (SS) and 370 ps (FF) further from the pin than the register block's, and
-# the hold repair of the paths between them would then break the crossing
-# bound at SS. Each delay cell adds about 75 ps at SS.
-set pclk_clock_delay [lrepeat 8 HB4xp67_ASAP7_75t_R]
+# The engines' clock pins are joined to the taps after the tree, each by a
+# driver at its tap and delay cells before the pin, whose count and kind
+# flow/clock_balance.tcl derives at SS and FF from the engine's timing
+# views.  pclk gets its delay cells the same way, since scan test runs it in
+# phase with clk.  Each pair mixes a kind that slows down at SS about as
+# much as the clk tree with one that slows down more.
+set engine_clock_driver BUFx16f_ASAP7_75t_L
+set engine_delay_kinds {BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL HB2xp67_ASAP7_75t_R}
+set strip_delay_kinds {BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL HB2xp67_ASAP7_75t_R}
+set pclk_delay_kinds {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_SL HB4xp67_ASAP7_75t_R}
+set clock_delay_most 24
+set clock_balance_tolerance 5.0
+set pclk_delay_spacing 6.0
 set port_buffer_cell BUFx4_ASAP7_75t_R
 # a net in the top's strip ended 0.6 ps over the 320 ps slew limit at SS
 set slew_margin 5
 set hold_margin 15
+# Routing took 10 to 25 ps of hold from the crossings between pclk and clk
+# and from the deal's scan paths at FF, where the global-route estimate had
+# the clk tree early, so hold is repaired again on the routed wires.
+set routed_hold_margin 10
 set hold_options {}
 # Hold repair pads the input ports, whose delay counts from the mean clock
 # arrival with the derates on all of it, by about 70 ps at the fast corner.
