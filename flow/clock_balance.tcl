@@ -138,55 +138,57 @@ proc delay_counts {need delays most} {
   return [list $best $best_error]
 }
 
-# Each new cell goes between the last one and the pins, so a spacing sets
-# the chain out eastward with a wire between cells, which slows down less at
-# SS than the cells do.
-proc insert_chain {kinds counts pins location name {spacing 0.0}} {
+# A chain grows at its input, so the cell that drives the pins stays the
+# first one inserted, and the kinds are listed strongest first.
+proc insert_chain {kinds counts pins location name} {
   set cells {}
-  lassign $location x y
   foreach kind $kinds count $counts {
     for {set i 0} {$i < $count} {incr i} {
-      lappend cells [list [insert_buffer -buffer_cell $kind -load_pins $pins -location [list $x $y] \
-        -buffer_name $name -net_name $name] $kind]
-      set x [expr {$x + $spacing}]
+      set cell [insert_buffer -buffer_cell $kind -load_pins $pins -location $location \
+        -buffer_name $name -net_name $name]
+      lappend cells [list $cell $kind]
+      set pins [list [get_pins [string map {\\ {}} [$cell getName]]/A]]
     }
   }
   return $cells
 }
 
 # Delay cells before the pins until the measured arrival comes within the
-# tolerance of the target at SS, in at most three rounds, since a chain
-# loads its driver differently from the probes.  Cells that overshoot by
-# more than half their delay come out again.  Returns the cell count.
-proc balance_chain {pins location delays target measure name {spacing 0.0}} {
+# tolerance of the target at SS, since a chain loads its cells differently
+# from the probes: cells are added while it is short and taken out while it
+# is long by more than half a cell.  Returns the cell count.
+proc balance_chain {pins location delays target measure name} {
   set kinds [dict keys $delays]
   set cells {}
-  for {set round 0} {$round < 3} {incr round} {
+  for {set step 0} {$step < 8} {incr step} {
     set now [{*}$measure]
     set need [list [expr {[lindex $target 0] - [lindex $now 0]}] [expr {[lindex $target 1] - [lindex $now 1]}]]
-    if {[lindex $need 0] < $::clock_balance_tolerance} {
-      break
+    if {[lindex $need 0] >= $::clock_balance_tolerance} {
+      lassign [delay_counts $need $delays $::clock_delay_most] counts error
+      puts [format "clock balance: %s needs %.1f ps (SS) and %.1f ps (FF), adds %s, within %.1f ps" \
+        $name {*}$need $counts $error]
+      if {[tcl::mathop::+ {*}$counts] == 0} {
+        break
+      }
+      set input $pins
+      if {[llength $cells] > 0} {
+        set input [list [get_pins [string map {\\ {}} [[lindex $cells end 0] getName]]/A]]
+      }
+      lappend cells {*}[insert_chain $kinds $counts $input $location $name]
+      update_wires
+      continue
     }
-    lassign [delay_counts $need $delays $::clock_delay_most] counts error
-    if {[tcl::mathop::+ {*}$counts] == 0} {
-      break
-    }
-    lappend cells {*}[insert_chain $kinds $counts $pins $location $name $spacing]
-    set location [list [expr {[lindex $location 0] + [tcl::mathop::+ {*}$counts] * $spacing}] [lindex $location 1]]
-    update_wires
-  }
-  while 1 {
-    set over [expr {[lindex [{*}$measure] 0] - [lindex $target 0]}]
+    set over [expr {-[lindex $need 0]}]
     set index [llength $cells]
     while {[incr index -1] >= 0} {
-      set kind [lindex $cells $index 1]
-      if {$over > [lindex [dict get $delays $kind] 0] / 2.0} {
+      if {$over > [lindex [dict get $delays [lindex $cells $index 1]] 0] / 2.0} {
         break
       }
     }
     if {$index < 0} {
       break
     }
+    puts [format "clock balance: %s is %.1f ps over at SS, one %s comes out" $name $over [lindex $cells $index 1]]
     remove_buffers [list [lindex $cells $index 0]]
     set cells [lreplace $cells $index $index]
     update_wires
@@ -373,8 +375,7 @@ set delays [cell_delays $pclk_delay_kinds $root_pins $location]
 dict for {kind delay} $delays {
   puts [format "clock balance: %s adds %.1f ps at SS, %.1f ps at FF on pclk" $kind {*}$delay]
 }
-balance_chain $root_pins $location $delays $target [list mean_arrivals $pclk_registers] pclk_clock_delay \
-  $pclk_delay_spacing
+balance_chain $root_pins $location $delays $target [list mean_arrivals $pclk_registers] pclk_clock_delay
 
 # repairs keep the balance as derived
 foreach entry $engines {

@@ -42,10 +42,17 @@ foreach inst [$block getInsts] {
     continue
   }
   set clocks [get_property $pin clocks]
-  if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne "clk"} {
+  if {[llength $clocks] == 0} {
     continue
   }
   set value [arrival $pin]
+  if {[get_name [lindex $clocks 0]] eq "pclk"} {
+    dict lappend groups "pclk registers" $value
+    continue
+  }
+  if {[get_name [lindex $clocks 0]] ne "clk"} {
+    continue
+  }
   dict lappend groups "all" $value
   regexp {^([^.]+)} $name -> module
   if {[string match u_merge.g_fifo* $name]} {

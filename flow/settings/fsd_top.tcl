@@ -125,8 +125,8 @@ set engine_delay_kinds {BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL HB2xp67_ASAP7_75
 set strip_delay_kinds {BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_SL HB2xp67_ASAP7_75t_R}
 set pclk_delay_kinds {BUFx4f_ASAP7_75t_R BUFx4f_ASAP7_75t_SL HB4xp67_ASAP7_75t_R}
 set clock_delay_most 24
-set clock_balance_tolerance 5.0
-set pclk_delay_spacing 6.0
+# about half the delay of the smallest delay cell, so that a chain settles
+set clock_balance_tolerance 8.0
 set port_buffer_cell BUFx4_ASAP7_75t_R
 # a net in the top's strip ended 0.6 ps over the 320 ps slew limit at SS
 set slew_margin 5
