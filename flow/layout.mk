@@ -260,4 +260,13 @@ top-clock-report: $(TOP_LAYOUT)/finish/fsd_top.odb
 	$(TOP_REPORT_ENV) REPORT=$(TOP_CLOCK_REPORT)/buffer_classes.txt \
 	    $(PNR) scripts/buffer_classes.tcl > $(TOP_CLOCK_REPORT)/buffer_classes.log 2>&1 \
 	    || { tail -20 $(TOP_CLOCK_REPORT)/buffer_classes.log; exit 1; }
-	cat $(TOP_CLOCK_REPORT)/arrival_SS.txt $(TOP_CLOCK_REPORT)/arrival_FF.txt $(TOP_CLOCK_REPORT)/hold_paths_FF.txt
+	$(TOP_REPORT_ENV) REPORT=$(TOP_CLOCK_REPORT)/clock_cells_top.txt \
+	    $(PNR) scripts/clock_cells.tcl > $(TOP_CLOCK_REPORT)/clock_cells_top.log 2>&1 \
+	    || { tail -20 $(TOP_CLOCK_REPORT)/clock_cells_top.log; exit 1; }
+	DESIGN=fsd_engine STAGE_DIR=$(TOP_CLOCK_REPORT) SETTINGS=flow/settings/fsd_engine.tcl SDC=$(ENGINE_FLOW_SDC) \
+	    INPUT_DB=$(ENGINE_FINISH)/fsd_engine.odb PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(LAYOUT_THREADS) \
+	    REPORT=$(TOP_CLOCK_REPORT)/clock_cells_engine.txt \
+	    $(PNR) scripts/clock_cells.tcl > $(TOP_CLOCK_REPORT)/clock_cells_engine.log 2>&1 \
+	    || { tail -20 $(TOP_CLOCK_REPORT)/clock_cells_engine.log; exit 1; }
+	cat $(TOP_CLOCK_REPORT)/arrival_SS.txt $(TOP_CLOCK_REPORT)/arrival_FF.txt $(TOP_CLOCK_REPORT)/hold_paths_FF.txt \
+	    $(TOP_CLOCK_REPORT)/clock_cells_top.txt $(TOP_CLOCK_REPORT)/clock_cells_engine.txt
