@@ -21,10 +21,7 @@ ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_LIBS := $(foreach vt,$(subst $(comma), ,$(SYNTH_VT)),$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
               $(sort $(foreach vt,$(firstword $(subst $(comma), ,$(SYNTH_VT))) RVT,$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib))
 MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram7_64x256.lib $(ASAP7_LIB_DIR)/fakeram7_128x64.lib
-# The engine's layout sizes its clock gates in LVT, so equivalence reads the
-# sequential views of every flavor.
-EQCHECK_LIBS := $(SYNTH_LIBS) $(filter-out $(SYNTH_LIBS),$(foreach vt,RVT LVT SLVT,$(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)) \
-    $(MACRO_LIBS)
+EQCHECK_LIBS := $(SYNTH_LIBS) $(MACRO_LIBS)
 EQCHECK_LIB_LIST = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(EQCHECK_LIBS),'$(lib)')))
 
 # synthesis
