@@ -75,13 +75,11 @@ set routing_layers {M2 M6}
 set routing_adjustment 0.25
 set place_density 0.62
 set setup_margin 0
-# Repairs and the tree may size the clock gates in LVT.  The RVT ICGx1 that
-# synthesis instantiates cost about 41 ps at SS, a sixth of the insertion delay.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*DC* ICG*_R ICG*_SL}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
 
 # clock tree
 set clock_layer M5
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
 set port_buffer_cell BUFx4_ASAP7_75t_R
