@@ -103,7 +103,9 @@ LAYOUT_PREVIOUS_finish := detail_route
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,engine,fsd_engine,$(stage),$(LAYOUT_PREVIOUS_$(stage)),$(ENGINE_FLOW_NETLIST),$(ENGINE_FLOW_SDC),,)))
 LAYOUT_ENV_top_finish := BLOCK_GDS=$(ENGINE_LAYOUT)/final/fsd_engine.gds
 
-$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,top,fsd_top,$(stage),$(LAYOUT_PREVIOUS_$(stage)),$(TOP_FLOW_NETLIST),$(TOP_FLOW_SDC),$(if $(LAYOUT_PREVIOUS_$(stage)),,$(ENGINE_VIEW_FILES)),--block-lef $(ENGINE_VIEWS)/fsd_engine.lef)))
+# every stage of the top reads the engine's views, and the clock balance
+# derives its delay cells from them
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,top,fsd_top,$(stage),$(LAYOUT_PREVIOUS_$(stage)),$(TOP_FLOW_NETLIST),$(TOP_FLOW_SDC),$(ENGINE_VIEW_FILES),--block-lef $(ENGINE_VIEWS)/fsd_engine.lef)))
 
 # engine abstract for the top: the finished engine's LEF, and a timing view
 # with its extracted wires from an SDC without driving cells, written in one
