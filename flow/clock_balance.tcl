@@ -15,69 +15,7 @@ proc update_wires {} {
   global_route -start_incremental
 }
 
-proc sta_pin {iterm} {
-  return [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
-}
-
-proc slow_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
-}
-
-proc fast_arrival {pin} {
-  return [get_property $pin arrival_min_rise]
-}
-
-proc mean_arrivals {pins} {
-  set slow 0.0
-  set fast 0.0
-  foreach pin $pins {
-    set slow [expr {$slow + [slow_arrival $pin]}]
-    set fast [expr {$fast + [fast_arrival $pin]}]
-  }
-  return [list [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}]]
-}
-
-# register clock pins below a clock net, through buffers and clock gates
-proc register_clock_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock]} {
-      continue
-    }
-    set name [$master getName]
-    if {[regexp {^(BUF|INV|HB|ICG)} $name]} {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pins {*}[register_clock_pins [$output getNet]]
-        }
-      }
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-      lappend pins [sta_pin $iterm]
-    }
-  }
-  return $pins
-}
-
-# Insertion delay of the engine from its timing view, the mean of the
-# shortest and longest clock tree path at the sharpest input slew.
-proc view_insertion {corner} {
-  set channel [open $::env(BLOCK_VIEWS)/fsd_engine_[view_corner $corner].lib]
-  set text [read $channel]
-  close $channel
-  set paths {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set pattern [format {timing_type : %s;\s*cell_rise\([^)]*\) \x7b\s*values\("([0-9.]+),} $kind]
-    if {![regexp $pattern $text -> value]} {
-      error "no $kind in the $corner view of the engine"
-    }
-    lappend paths $value
-  }
-  return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
-}
+source [file dirname [info script]]/clock_procs.tcl
 
 # Delay of one cell of each kind as a link of a chain, measured in place
 # between two such cells before the given pins, which are then taken out.
@@ -136,21 +74,6 @@ proc delay_counts {need delays most} {
     }
   }
   return [list $best $best_error]
-}
-
-# A chain grows at its input, so the cell that drives the pins stays the
-# first one inserted, and the kinds are listed strongest first.
-proc insert_chain {kinds counts pins location name} {
-  set cells {}
-  foreach kind $kinds count $counts {
-    for {set i 0} {$i < $count} {incr i} {
-      set cell [insert_buffer -buffer_cell $kind -load_pins $pins -location $location \
-        -buffer_name $name -net_name $name]
-      lappend cells [list $cell $kind]
-      set pins [list [get_pins [string map {\\ {}} [$cell getName]]/A]]
-    }
-  }
-  return $cells
 }
 
 # Delay cells before the pins until the measured arrival comes within the
@@ -216,7 +139,15 @@ foreach entry $engine_clock_pins {
   $driver setLocation [expr {$x - [[$driver getBBox] getDX] / 2}] $y
   $driver setPlacementStatus PLACED
   assign_ndr -ndr clock_trunk -net [$net getName]
-  lappend engines [list $iterm $column $driver]
+
+  # The 158 um of M7 to a north-row pin left a 127 ps slew there at
+  # sign-off, which the engine's views turn into 45 ps more insertion
+  # delay, so a second cell beside every pin drives it.
+  set box [$iterm getBBox]
+  set pin_buffer [insert_buffer -buffer_cell $engine_clock_driver -load_pins [list [sta_pin $iterm]] \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu) - 2.0}]] \
+    -buffer_name engine_clock_pin -net_name engine_clock_pin]
+  lappend engines [list $iterm $column $driver $pin_buffer]
   incr engine_index
 }
 set_propagated_clock [all_clocks]
@@ -304,9 +235,12 @@ foreach tap $taps column_roots $roots {
 proc engine_registers {pin} {
   return [list [expr {[slow_arrival $pin] + [lindex $::insertion 0]}] [expr {[fast_arrival $pin] + [lindex $::insertion 1]}]]
 }
+proc pin_buffer_input {entry} {
+  return [get_pins [string map {\\ {}} [[lindex $entry 3] getName]]/A]
+}
 set iterm [lindex $engines 0 0]
 set box [$iterm getBBox]
-set delays [cell_delays $engine_delay_kinds [list [sta_pin $iterm]] \
+set delays [cell_delays $engine_delay_kinds [list [pin_buffer_input [lindex $engines 0]]] \
   [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu) - 2.0}]]]
 dict for {kind delay} $delays {
   puts [format "clock balance: %s adds %.1f ps at SS, %.1f ps at FF before an engine" $kind {*}$delay]
@@ -314,7 +248,7 @@ dict for {kind delay} $delays {
 foreach entry $engines {
   set iterm [lindex $entry 0]
   set box [$iterm getBBox]
-  incr delay_cells [balance_chain [list [sta_pin $iterm]] \
+  incr delay_cells [balance_chain [list [pin_buffer_input $entry]] \
     [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu) - 2.0}]] \
     $delays $target [list engine_registers [sta_pin $iterm]] engine_clock_delay]
 }
@@ -379,8 +313,9 @@ balance_chain $root_pins $location $delays $target [list mean_arrivals $pclk_reg
 
 # repairs keep the balance as derived
 foreach entry $engines {
-  lassign $entry iterm column driver
+  lassign $entry iterm column driver pin_buffer
   $driver setDoNotTouch 1
+  $pin_buffer setDoNotTouch 1
 }
 foreach inst [$block getInsts] {
   if {[regexp {^(engine_clock_delay|strip_clock_delay|pclk_clock_delay)} [$inst getName]]} {

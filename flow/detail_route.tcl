@@ -5,8 +5,9 @@ set_routing_layers -signal [join $routing_layers -]
 
 detailed_route -output_drc $stage_dir/drc.rpt -top_routing_layer [lindex $routing_layers end] -verbose 1
 
-# Hold that routing took is repaired on the extracted wires.  Only the new
-# cells are placed, and only their nets are routed again.
+# On the extracted wires the top's strips are balanced once more, and the
+# hold that routing took is repaired.  Only the new cells are placed, and
+# only their nets are routed again.
 if {[info exists routed_hold_margin]} {
   extract_wires
   puts "routed: hold [format %.1f [worst_slack -min]] ps"
@@ -15,6 +16,12 @@ if {[info exists routed_hold_margin]} {
     dict set start_cells [$inst getName] 1
   }
   global_route -start_incremental
+  if {[info exists strip_rebalance_kind]} {
+    source [file dirname [info script]]/clock_rebalance.tcl
+  }
+  if {[info exists engine_scan_hold_cell]} {
+    source [file dirname [info script]]/engine_scan_hold.tcl
+  }
   unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $setup_margin
   set_dont_use $hold_delay_cells

@@ -43,9 +43,9 @@ LAYOUT_INPUTS_pin_place := flow/pins.py
 LAYOUT_INPUTS_global_place := flow/checks.tcl flow/report.tcl scripts/check_floorplan.py
 LAYOUT_INPUTS_scan_stitch := flow/report.tcl
 LAYOUT_INPUTS_detail_place := flow/checks.tcl flow/report.tcl scripts/check_floorplan.py
-LAYOUT_INPUTS_clock_tree := flow/checks.tcl flow/report.tcl flow/clock_trunk.tcl flow/clock_balance.tcl
+LAYOUT_INPUTS_clock_tree := flow/checks.tcl flow/report.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_procs.tcl
 LAYOUT_INPUTS_global_route := flow/checks.tcl flow/report.tcl
-LAYOUT_INPUTS_detail_route := flow/report.tcl
+LAYOUT_INPUTS_detail_route := flow/report.tcl flow/clock_rebalance.tcl flow/clock_procs.tcl flow/engine_scan_hold.tcl
 LAYOUT_INPUTS_finish := flow/report.tcl
 
 # hold is repaired at the slow and the fast corner once the tree is built

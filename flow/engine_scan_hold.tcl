@@ -1,0 +1,45 @@
+# The engine's timing view times hold at its scan inputs against one clock
+# arrival, while flat timing takes the late derate on the engine's own tree
+# and the early one on the top's port reference, and read these paths 30 ps
+# worse than the view.  Each top path into an engine scan input is therefore
+# padded by the spread of the view's clock tree paths at FF with the 5%
+# derates, on top of what hold repair gives it.
+source [file dirname [info script]]/clock_procs.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set channel [open $::env(BLOCK_VIEWS)/fsd_engine_fast.lib]
+set text [read $channel]
+close $channel
+set paths {}
+foreach kind {min_clock_tree_path max_clock_tree_path} {
+  set pattern [format {timing_type : %s;\s*cell_rise\([^)]*\) \x7b\s*values\("([0-9.]+),} $kind]
+  if {![regexp $pattern $text -> value]} {
+    error "no $kind in the fast view of the engine"
+  }
+  lappend paths $value
+}
+set spread [expr {1.05 * [lindex $paths 1] - 0.95 * [lindex $paths 0]}]
+
+set padded 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match scan_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta_pin $iterm]
+    set start [fast_arrival $pin]
+    set box [$iterm getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - 2.0}]]
+    while {[fast_arrival $pin] - $start < $spread} {
+      insert_buffer -buffer_cell $engine_scan_hold_cell -load_pins [list $pin] -location $location \
+        -buffer_name engine_scan_hold -net_name engine_scan_hold
+      incr padded
+    }
+  }
+}
+puts [format "engine scan hold: %d %s cells cover %.1f ps at FF before the engines' scan inputs" \
+  $padded $engine_scan_hold_cell $spread]
