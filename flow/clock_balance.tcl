@@ -140,9 +140,9 @@ foreach entry $engine_clock_pins {
   $driver setPlacementStatus PLACED
   assign_ndr -ndr clock_trunk -net [$net getName]
 
-  # The 158 um of M7 to a north-row pin left a 127 ps slew there at
-  # sign-off, which the engine's views turn into 45 ps more insertion
-  # delay, so a second cell beside every pin drives it.
+  # A second cell below every pin drives the way up to it, so that no delay
+  # cell of the chain before it ever drives the 158 um of M7 to a north-row
+  # pin.  The channels hold no cells, so it stands at the top of the strip.
   set box [$iterm getBBox]
   set pin_buffer [insert_buffer -buffer_cell $engine_clock_driver -load_pins [list [sta_pin $iterm]] \
     -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box yMin] / double($dbu) - 2.0}]] \
