@@ -30,16 +30,22 @@ foreach inst [$block getInsts] {
     if {![string match scan_in* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
       continue
     }
+    # A buffer drives the way to the pin, which for a north-row engine is
+    # 158 um of M7, and the delay cells go ahead of it.
     set pin [sta_pin $iterm]
     set start [fast_arrival $pin]
     set box [$iterm getBBox]
     set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - 2.0}]]
+    set driver [insert_buffer -buffer_cell $engine_scan_drive_cell -load_pins [list $pin] -location $location \
+      -buffer_name engine_scan_drive -net_name engine_scan_drive]
+    set input [get_pins [string map {\\ {}} [$driver getName]]/A]
     while {[fast_arrival $pin] - $start < $spread} {
-      insert_buffer -buffer_cell $engine_scan_hold_cell -load_pins [list $pin] -location $location \
-        -buffer_name engine_scan_hold -net_name engine_scan_hold
+      set cell [insert_buffer -buffer_cell $engine_scan_hold_cell -load_pins [list $input] -location $location \
+        -buffer_name engine_scan_hold -net_name engine_scan_hold]
+      set input [get_pins [string map {\\ {}} [$cell getName]]/A]
       incr padded
     }
   }
 }
-puts [format "engine scan hold: %d %s cells cover %.1f ps at FF before the engines' scan inputs" \
-  $padded $engine_scan_hold_cell $spread]
+puts [format "engine scan hold: %d %s cells cover %.1f ps at FF before the engines' scan inputs, each behind a %s" \
+  $padded $engine_scan_hold_cell $spread $engine_scan_drive_cell]

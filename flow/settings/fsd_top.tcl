@@ -137,6 +137,7 @@ set hold_margin 15
 set routed_hold_margin 10
 set strip_rebalance_kind BUFx4f_ASAP7_75t_SL
 set engine_scan_hold_cell HB4xp67_ASAP7_75t_R
+set engine_scan_drive_cell BUFx4f_ASAP7_75t_R
 set hold_options {}
 # Hold repair pads the input ports, whose delay counts from the mean clock
 # arrival with the derates on all of it, by about 70 ps at the fast corner.
