@@ -6,7 +6,8 @@ the hardened partition ``fsd_engine`` inside it, in two revisions with the
 same pins, outline and power grid. The base revision is signed off at
 1.10 GHz (0.909 ns) and the ECO revision at 1.14 GHz (0.877 ns). The chip
 takes one of them, and either fits the same place on the floorplan. The
-figures below come from the sign-off runs of release 1.1 (commit 59ce8e0).
+figures below come from the sign-off runs of release 1.1 (commit 59ce8e0),
+and those of the clocks from release 1.4.
 
 Hand-off views
 --------------
@@ -135,11 +136,15 @@ Clocks and timing
 
 ``clk`` and ``pclk`` are asynchronous to each other. ``clk`` enters on the
 west edge and runs on a trunk along the strip to a tap under each engine
-column, which drives that column's two engine clock pins and the strip's
-registers beneath them. ``pclk`` serves only the register block at the
-strip's west end.
+column. A tap drives the trees of its column's strip and, through a driver
+of its own for each, that column's two engine clock pins. Delay cells
+before each column's tree and before each engine pin, derived by the flow
+from the engine's timing views at SS and FF, balance the engines'
+registers with the strip's. ``pclk`` serves only the register block at the
+strip's west end, and delay cells at its root bring it near ``clk`` for
+scan test, where both clocks run in phase.
 
-The figures come from release 1.3's routed top with extracted wires, and
+The figures come from release 1.4's routed top with extracted wires, and
 hold for both revisions, since the ECO keeps the tree. Sign-off's clocks
 check gives the mean arrival at the port registers without derates, from
 which the port budgets count, and the flow's clock report the late arrival
@@ -152,23 +157,35 @@ with the 5% derate.
      - SS
      - FF
    * - ``clk`` at the port registers, mean (sign-off)
-     - 658.8 ps
-     - 436.5 ps
+     - 546.2 ps
+     - 349.1 ps
    * - farthest port register from that mean (sign-off)
-     - 13.0 ps
-     - 14.4 ps
+     - 23.9 ps
+     - 21.1 ps
    * - ``pclk`` at the register block, mean (sign-off)
-     - 766.6 ps
-     - 381.6 ps
+     - 549.1 ps
+     - 317.8 ps
+   * - skew between registers (sign-off)
+     - 52.8 ps
+     -
    * - ``clk`` at every top register, least to most (clock report)
-     - 646.5 to 732.2 ps
-     - 411.1 to 492.5 ps
+     - 553.1 to 605.4 ps
+     - 342.9 to 393.9 ps
    * - ``clk`` at the engine clock pins (clock report)
-     - 386.9 to 475.0 ps
-     - 255.7 to 314.9 ps
-   * - engine insertion delay, mean (sign-off)
+     - 327.2 to 356.5 ps
+     - 209.8 to 250.5 ps
+   * - engine insertion delay, shortest and longest clock tree path (timing
+       views)
+     - 206 to 252 ps
+     - 127 to 154 ps
+   * - engine insertion delay at its port registers, mean (sign-off)
      - 240 ps
      - 147 ps
+
+In release 1.3 ``clk`` reached the port registers at 658.8 ps (SS) and
+436.5 ps (FF), and ``pclk`` the register block at 766.6 ps and 381.6 ps.
+The engine and its abstract are unchanged. The specification derives the
+latency budget and gives its parts.
 
 Each input and output budget is a share of its clock's period, counted
 from the mean arrival of the clock at the port registers, and every

@@ -1075,69 +1075,206 @@ under a BUFx24 root, with a skew target of 30 ps. Each SRAM has a clock
 gate of its own that is a sink of the register tree, so the SRAMs are
 balanced with the flops around them instead of forming a macro tree of
 their own. In release 1.3's sign-off run (the engine's layout is that of
-release 1.1) the clock reaches the engine's port registers 240 ps after the
-pin at SS, 180 ps at TT and 147 ps at FF (sign-off's mean), with 28.3 ps of
-skew between registers and a clock slew of at most 32.3 ps.
+release 1.1, and release 1.4 keeps it) the clock reaches the engine's port
+registers 240 ps after the pin at SS, 180 ps at TT and 147 ps at FF
+(sign-off's mean), with 28.3 ps of skew between registers and a clock slew
+of at most 32.3 ps. The engine's timing views give the top 206 to 252 ps
+of insertion delay at SS and 127 to 154 ps at FF.
 
 The top's ``clk`` enters on the west edge and runs on a trunk of BUFx16f
-stages, 105 um apart on M6 and M7 at twice the width and spacing, along
-the strip to the middle column. From there a branch of two stages leads to
-a tap under each column. Every branch has the wire length of the longest
-(208 um), the middle one running 104 um east and back, so the three taps
-are balanced at every corner. A tap drives its column's clock gates,
-ungated registers and two engine clock pins, so the deal, merge and engine
-boundary paths of a column share the clock up to the tap. The trees behind
-the top's 36 clock gates are built first, and the trees under the taps are
-then balanced against them and against the engines' insertion delay from
-their timing views. The engines' own trees are relatively faster at FF
-than the top's, whose trunk is mostly wire, so three BUFx12f before each
-south-row engine pin and two before each north-row pin, whose 137 um of M7
-does not shrink at FF, keep the engines' registers from being clocked
-ahead of the strip's at FF. ``pclk`` serves only the register block at the
-strip's west end.
+stages along the strip, on M6 and M7 at three times the width and twice the
+spacing: two stages of 157 um to the middle column, and from there a branch
+of one 208 um stage to a tap under each outer column. The middle column's
+tap stands at the middle. A tap drives the trees of its column's strip,
+which the tree builder builds behind the top's 36 clock gates first and
+then below the tap. The engines' clock pins are kept out of these trees,
+because the tree builder put them four or five levels below a tap. After
+the tree each engine pin is joined to its tap by a BUFx16f driver at the
+tap and a second BUFx16f at the top of the strip below the pin, which
+drives the way up to it, so that no delay cell ever drives it. The way is
+about 3 um to a south-row pin and 158 um of M7 to a north-row pin, whose
+slew at SS is 55 to 79 ps in the flow's extraction and came out up to
+127 ps in sign-off's.
 
-The clock figures below come from the routed top of release 1.3, with
-extracted wires. Sign-off's clocks check measures the mean arrival at the
-port registers without derates, and the port budgets count from it. The
-flow's clock report (``make top-clock-report``) gives the late arrival at
-every register with the constraints' 5% derate.
+The taps and the engines are then balanced by delay cells whose count and
+kind ``flow/clock_balance.tcl`` derives, with the clock wires on their
+global routes, at SS (late arrival) and FF (early arrival):
+
+#. The engine's insertion delay is read from its timing views, as the mean
+   of the shortest and longest clock tree path (229.1 ps at SS, 140.5 ps at
+   FF).
+#. The target is the latest of the three columns' strip registers (mean
+   arrival) and the six engines' registers (pin arrival plus insertion
+   delay), at each corner.
+#. A chain of delay cells before each column's strip tree and before each
+   engine's pin buffer brings it to the target. The kinds are BUFx12f
+   (LVT), BUFx4f (SLVT) and HB2xp67, whose delays grow by different factors
+   from FF to SS, and the counts are those that come closest to the need at
+   both corners. Each kind's delay is measured in place as a link of a
+   chain, cells are added while a chain falls short by more than 8 ps at SS
+   and taken out while it runs over by more than half a cell, and the log
+   gives every need, count and result.
+#. ``pclk`` gets a chain of BUFx4f cells (RVT and SLVT) and HB4xp67 at its
+   root in the same way, aimed at the register block's own ``clk``
+   registers, which its registers meet in scan test.
+
+After detailed routing the strips came out earlier than their global-route
+estimate had them, the middle one by 38 ps. On the extracted wires the
+detailed-routing stage therefore brings each column's strip once more to
+the latest engine's registers (``flow/clock_rebalance.tcl``), with BUFx4f
+cells whose delay it reads from a cell already in a strip chain, before
+hold is repaired once more.
+
+In the released layout the columns' strips took 34 delay cells (13, 7 and
+14 from west to east, two of the middle's after routing), the engines 11
+and ``pclk`` 24. The top's clock network holds 762 cells (724 buffers, two
+delay cells and the 36 gates) against 790 in release 1.3, and each
+engine's 633.
+
+Clock latency budget
+~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the top's port
+registers, so the chip's tree must deliver ``clk`` at the pin that much
+ahead of the neighbors' registers. The port registers are balanced to the
+engines' registers, so the latency is the way from the pin to the farthest
+engine's registers: about 524 um of trunk along the strip to the east
+column and 158 um of M7 up to the north-row engine's pin, then the engine's
+own tree. The aim of at most 450 ps at SS, on sign-off's mean without
+derates, shares out as follows:
 
 .. list-table::
    :header-rows: 1
 
-   * - clock figure
+   * - part
+     - budget at SS
+     - basis
+   * - pin, input slew and trunk root
+     - 45 ps
+     - as built
+   * - trunk to the outer taps, 524 um
+     - 160 ps
+     - 0.30 ps/um, against 0.33 ps/um for the trunk's lightly loaded first
+       stage of 157 um
+   * - tap to a north-row engine pin, 158 um of M7
+     - 35 ps
+     - two drivers and 0.10 ps/um on M7
+   * - engine tree
+     - 210 ps
+     - six cells from the pin at 29 to 41 ps each
+   * - engines' and port registers
+     - 450 ps
+     -
+
+The budget leaves no margin, and three of its parts are not met by this
+release. The engine's tree takes 229 ps (timing view, mean): a trial that
+sized its clock gates in LVT reached 210 ps but freed 166 um2 of cells, which
+left the routed engine at 50.9% utilization, outside the band that its
+outline is sized for, so the engine keeps release 1.3's layout. The trunk
+and the way up to the north row run slower than their budget, as the table
+below shows. At FF the same parts come to about two thirds of their SS
+delay.
+
+The measured parts of the released layout, from the flow's clock report
+on extracted wires (late arrival with the 5% derate, at SS and at FF), are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
      - SS
      - FF
-   * - ``clk`` at the port registers, mean (sign-off)
-     - 658.8 ps
-     - 436.5 ps
-   * - farthest port register from that mean (sign-off)
-     - 13.0 ps
-     - 14.4 ps
-   * - ``clk`` at the port registers, mean (clock report)
-     - 686.7 ps
-     - 447.6 ps
-   * - ``clk`` at every top register, mean (least to most) (clock report)
-     - 693.9 ps (646.5 to 732.2)
-     - 456.6 ps (411.1 to 492.5)
-   * - ``clk`` at the engine clock pins (clock report)
-     - 386.9 to 475.0 ps
-     - 255.7 to 314.9 ps
+   * - pin, input slew and trunk root
+     - 46.5 ps
+     - 23.7 ps
+   * - two trunk stages to the middle column
+     - 127.1 ps
+     - 90.9 ps
+   * - branch to the outer taps (west, east)
+     - 102.0 ps, 111.3 ps
+     - 78.7 ps, 86.7 ps
+   * - engine clock pins (tap, drivers, delay cells and wire)
+     - 327.2 to 356.5 ps
+     - 209.8 to 250.5 ps
+   * - engine tree (timing view)
+     - 229.1 ps
+     - 140.5 ps
+   * - engines' registers (pin and tree)
+     - 556.3 to 585.6 ps
+     - 350.3 to 391.0 ps
+   * - port registers, mean (least to most)
+     - 560.4 ps (553.1 to 578.4)
+     - 349.5 ps (342.9 to 361.5)
+   * - every top register, mean (least to most)
+     - 576.9 ps (553.1 to 605.4)
+     - 364.7 ps (342.9 to 393.9)
+   * - ``pclk`` registers, mean
+     - 591.1 ps
+     - 339.8 ps
 
-The latency at the top's registers is set by the engines' own 206 to
-252 ps at SS, which every other branch is padded to, below a trunk of
-280 ps to the taps.
+The trunk takes about 70 ps more than its budget at SS, because the middle
+station drives all three branches (76 ps for its 157 um against 51 ps for
+the first) and the 208 um branch stage on M6 costs 111 ps. The way from
+the east tap to the north-east engine's pin takes 70 ps against 35. The
+engines' registers lie 4 ps before to 25 ps after the port registers'
+mean at SS. Longer
+stages read faster on global routes but slower after detailed routing, and
+a buffer of its own for each branch at the middle made the routed top
+later, not earlier (``runs/top_clock_balance.rst``).
+
+Sign-off's clocks check measures the mean arrival at the port registers
+without derates, and the port budgets count from it. On the routed top of
+release 1.4 it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock figure (sign-off)
+     - SS
+     - TT
+     - FF
+   * - ``clk`` at the port registers, mean
+     - 546.2 ps
+     - 419.4 ps
+     - 349.1 ps
+   * - ``pclk`` at the register block's port registers, mean
+     - 549.1 ps
+     - 399.2 ps
+     - 317.8 ps
+   * - skew between registers, and port skew
+     - 52.8 ps, 31.7 ps
+     -
+     -
+
+Release 1.3's top gave 658.8 ps and 436.5 ps for ``clk``, and 766.6 ps and
+381.6 ps for ``pclk``, at SS and FF. ``pclk`` now lies 2.9 ps after ``clk``
+at SS, 20.2 ps before it at TT and 31.3 ps before it at FF: its delay cells
+slow down more from FF to SS than the ``clk`` tree, whose trunk is mostly
+wire. The farthest port register lies 23.9 ps from the mean at SS and
+21.1 ps at FF, against sign-off's 45.5 ps.
+
+The engine's timing view times hold at its scan inputs against one clock
+arrival, while flat timing takes the late derate on the engine's own tree
+and the early one on the top's port reference. Flat timing read the paths
+from the top's ``scan_in`` ports into the engines 30 ps worse than the
+view, so before the hold repair after routing each of them gets a BUFx4f that
+drives the way to the engine's pin and, ahead of it, HB4xp67 cells until
+the path is padded by the spread of the view's clock tree paths at FF with
+those derates (1.05 x 153.8 ps less 0.95 x 127.2 ps, 40.7 ps; 24 cells).
 
 Hold at an input port register counts from the mean clock arrival with the
 5% derates on the whole insertion delay, since no pessimism is removed
 across an input delay. Hold repair pads these inputs, and the other hold
 paths, with the kit's delay cells (HB1xp67 to HB4xp67), which the dont-use
-list keeps from every other repair.
+list keeps from every other repair. Routing moved the clock arrivals by up
+to 25 ps from their global-route estimates, so hold is repaired once more
+on the routed top's extracted wires, to a margin of 10 ps, and only the new
+cells' nets are routed again.
 
 The channels between the engines hold no cells, because repair buffers
 placed there pulled the north row's buses off their straight M7 tracks.
 The top's clock, delay and reset buffers therefore stand in the strip, and
-the north row's clock pins are reached over about 138 um of M7 from it.
+the north row's clock pins are reached over about 158 um of M7 from it.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
