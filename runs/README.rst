@@ -501,12 +501,223 @@ capacity. The commit is the one whose files made the run.
      - 5,126
      - 1f75fff
 
+   * - release 1.4 trial A, engine pins joined after the tree, balance on placement estimates
+     - top
+     - finish
+     - +63.9
+     - 0
+     - +8.9
+     - 1
+     - 0
+     - n/a
+     - working copy before 37e667c
+   * - release 1.4 trial B, a buffer for each branch at the middle
+     - top
+     - finish
+     - +59.0
+     - 0
+     - +3.7
+     - 4
+     - 0
+     - n/a
+     - working copy before 37e667c
+   * - release 1.4 trial C, trial engine tree, trunk at three times M6's width
+     - top
+     - finish
+     - +64.9
+     - 0
+     - +8.8
+     - 3
+     - 0
+     - n/a
+     - working copy before 37e667c
+   * - release 1.4 trial D, two-stage branches
+     - top
+     - finish
+     - +39.3
+     - 0
+     - -2.5
+     - 139
+     - 0
+     - n/a
+     - working copy before 37e667c
+   * - release 1.4 trial E, balance on global routes
+     - top
+     - finish
+     - +68.5
+     - 0
+     - -4.0
+     - 4
+     - 0
+     - n/a
+     - working copy before 37e667c
+   * - release 1.4 trial F, pclk between port and register block
+     - top
+     - finish
+     - +54.3
+     - 0
+     - +2.7
+     - 5
+     - 0
+     - n/a
+     - working copy before 37e667c
+   * - release 1.4 trial G, pclk at the register block, spaced chain
+     - top
+     - finish
+     - +64.1
+     - 0
+     - -10.3
+     - 2
+     - 0
+     - n/a
+     - working copy before 37e667c
+   * - release 1.4 trial H, hold margin 25 ps
+     - top
+     - finish
+     - +38.5
+     - 0
+     - -21.4
+     - 1,547
+     - 0
+     - n/a
+     - working copy before 37e667c
+   * - release 1.4 trial I, hold repaired again after routing
+     - top
+     - finish
+     - +64.1
+     - 0
+     - +15.1
+     - 2
+     - 0
+     - n/a
+     - 37e667c
+   * - release 1.4 trial J, one 314 um trunk stage, LVT gates at the top
+     - top
+     - finish
+     - +80.9
+     - 0
+     - +16.3
+     - 9
+     - 0
+     - n/a
+     - 37e667c with the change
+   * - release 1.4 trial K, hold margin 8 ps before routing
+     - top
+     - finish
+     - +59.8
+     - 0
+     - +16.3
+     - 3
+     - 0
+     - n/a
+     - 37e667c with the change
+   * - release 1.4 trial L, compact pclk chain grown at its input
+     - top
+     - finish
+     - +77.2
+     - 0
+     - +16.1
+     - 3
+     - 0
+     - n/a
+     - fbcf6cb
+   * - release 1.4 trial M, release 1.3's engine
+     - top
+     - finish
+     - +53.2
+     - 0
+     - +15.2
+     - 1
+     - 0
+     - n/a
+     - d9fd962
+   * - release 1.4 trial N, a buffer below each engine pin
+     - top
+     - finish
+     - +39.4
+     - 0
+     - +15.0
+     - 2
+     - 0
+     - n/a
+     - working copy after d9fd962
+   * - release 1.4 trial O, strips balanced again after routing
+     - top
+     - finish
+     - +33.7
+     - 0
+     - +15.0
+     - 2
+     - 0
+     - n/a
+     - working copy after d9fd962
+   * - release 1.4 trial P, engine scan inputs padded
+     - top
+     - finish
+     - +33.4
+     - 0
+     - +15.0
+     - 2
+     - 0
+     - n/a
+     - c0b31df
+   * - release 1.4 trial Q, a buffer before each engine scan input
+     - top
+     - finish
+     - +33.7
+     - 0
+     - +15.0
+     - 2
+     - 0
+     - n/a
+     - 5fd5e32
+   * - release 1.4, clean checkout
+     - engine
+     - sign-off
+     - +21.0
+     - 0
+     - +9.2
+     - n/a
+     - 0
+     - 8,677
+     - 5fd5e32
+   * - release 1.4, clean checkout
+     - top
+     - sign-off
+     - +44.1
+     - 0
+     - +15.0
+     - 2
+     - 0
+     - 5,089
+     - 5fd5e32
+   * - release 1.4 ECO, 0.877 ns
+     - engine
+     - sign-off
+     - +14.2
+     - 0
+     - +9.0
+     - n/a
+     - 0
+     - 8,678
+     - 5fd5e32
+   * - release 1.4 ECO, 0.877 ns
+     - top
+     - sign-off, frozen passed
+     - +23.4
+     - 0
+     - +15.0
+     - n/a
+     - 0
+     - 5,089
+     - 5fd5e32
 The records of these runs are ``first_synthesis.rst``,
 ``eight_engine_placement.rst``, ``six_engine_placement.rst``,
 ``engine_first_route.rst``, ``engine_signoff.rst``,
 ``top_first_route.rst``, ``top_signoff.rst``, ``output_load_rebuild.rst``,
-``eco_1140.rst``, ``closure_rebuild.rst``, ``release_1_0.rst``, ``top_clock_rebuild.rst``, ``release_1_1.rst``, ``release_1_2.rst`` and ``release_1_3.rst``. The closure rows' overflow is
-the top's marker count of the global-route report. From the clock tree on, hold is the worse of SS
+``eco_1140.rst``, ``closure_rebuild.rst``, ``release_1_0.rst``, ``top_clock_rebuild.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``top_clock_balance.rst`` and ``release_1_4.rst``. The closure rows' overflow, and that of the release 1.4 trials, is
+the top's marker count of the global-route report. The release 1.4 trials'
+slacks are the flow's at the finished top, on extracted wires. From the clock tree on, hold is the worse of SS
 and FF, overflow counts edges over the router's adjusted capacity, and DRC
 is the router's marker count or, for a sign-off run, the deck's.
 
