@@ -47,9 +47,9 @@ proc register_clock_pins {net} {
   return $pins
 }
 
-# Insertion delay of the engine from its timing view, the mean of the
-# shortest and longest clock tree path at the sharpest input slew.
-proc view_insertion {corner} {
+# Shortest and longest clock tree path of the engine's timing view at a
+# corner, at the sharpest input slew
+proc view_clock_tree_paths {corner} {
   set channel [open $::env(BLOCK_VIEWS)/fsd_engine_[view_corner $corner].lib]
   set text [read $channel]
   close $channel
@@ -61,7 +61,13 @@ proc view_insertion {corner} {
     }
     lappend paths $value
   }
-  return [expr {([lindex $paths 0] + [lindex $paths 1]) / 2.0}]
+  return $paths
+}
+
+# insertion delay of the engine, the mean of the two
+proc view_insertion {corner} {
+  lassign [view_clock_tree_paths $corner] shortest longest
+  return [expr {($shortest + $longest) / 2.0}]
 }
 
 # A chain grows at its input, so the cell that drives the pins stays the

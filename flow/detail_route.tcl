@@ -22,9 +22,7 @@ if {[info exists routed_hold_margin]} {
   if {[info exists engine_scan_hold_cell]} {
     source [file dirname [info script]]/engine_scan_hold.tcl
   }
-  unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $routed_hold_margin -setup_margin $setup_margin
-  set_dont_use $hold_delay_cells
+  repair_hold $routed_hold_margin
   set added {}
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {

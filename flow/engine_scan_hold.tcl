@@ -8,18 +8,8 @@ source [file dirname [info script]]/clock_procs.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set channel [open $::env(BLOCK_VIEWS)/fsd_engine_fast.lib]
-set text [read $channel]
-close $channel
-set paths {}
-foreach kind {min_clock_tree_path max_clock_tree_path} {
-  set pattern [format {timing_type : %s;\s*cell_rise\([^)]*\) \x7b\s*values\("([0-9.]+),} $kind]
-  if {![regexp $pattern $text -> value]} {
-    error "no $kind in the fast view of the engine"
-  }
-  lappend paths $value
-}
-set spread [expr {1.05 * [lindex $paths 1] - 0.95 * [lindex $paths 0]}]
+lassign [view_clock_tree_paths FF] shortest longest
+set spread [expr {1.05 * $longest - 0.95 * $shortest}]
 
 set padded 0
 foreach inst [$block getInsts] {

@@ -79,11 +79,14 @@ set_dont_use $dont_use_cells
 
 # Hold repair may use the kit's delay cells, which the dont-use patterns
 # keep from every other repair.
-proc repair_hold {} {
+proc repair_hold {{margin {}}} {
+  if {$margin eq ""} {
+    set margin $::hold_margin
+  }
   if {[info exists ::hold_delay_cells]} {
     unset_dont_use $::hold_delay_cells
   }
-  repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin {*}$::hold_options
+  repair_timing -hold -hold_margin $margin -setup_margin $::setup_margin {*}$::hold_options
   if {[info exists ::hold_delay_cells]} {
     set_dont_use $::hold_delay_cells
   }
