@@ -48,8 +48,8 @@ SCAN_CUT_FLOP ?= 5000
 # $(call scan_shift,folder,netlist,top,stitch record,options of scan_chains.py)
 define scan_shift
 rm -rf $(1) && mkdir -p $(1)
-$(PYTHON) scripts/scan_chains.py prepare --netlist $(2) --top $(3) --stitch $(4) --out $(1) --all-flops $(5); \
-    structure=$$?; test -f $(1)/files.f || exit 1; \
+$(PYTHON) scripts/scan_chains.py prepare --netlist $(2) --top $(3) --stitch $(4) --out $(1) --all-flops $(5) \
+    > $(1)/trace.txt; structure=$$?; cat $(1)/trace.txt; test -f $(1)/files.f || exit 1; \
     $(POPPY_SIM) -nospecify -f $(1)/files.f --top scan_tb > $(1)/sim.log 2>&1; \
     status=$$?; grep -h '^chain\|^SCAN' $(1)/sim.log; \
     if [ $$structure -ne 0 ] || [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' $(1)/sim.log; then \
@@ -61,9 +61,12 @@ scan-engine:
 	$(call scan_shift,$(SCAN_ENGINE_DIR),$(SCAN_ENGINE_NETLIST),fsd_engine,$(SCAN_ENGINE_STITCH),\
 	    --model rtl/models/fakeram7_64x256.sv --model rtl/models/fakeram7_128x64.sv)
 
+# the top with every engine netlist in place, so that each engine chain is
+# shifted from the top's scan_in to its scan_out
 scan-top:
 	$(call scan_shift,$(SCAN_TOP_DIR),$(SCAN_TOP_NETLIST),fsd_top,$(SCAN_TOP_STITCH),\
-	    --box fsd_engine=$(SCAN_ENGINE_NETLIST))
+	    --block fsd_engine $(SCAN_ENGINE_NETLIST) $(SCAN_ENGINE_STITCH) \
+	    --model rtl/models/fakeram7_64x256.sv --model rtl/models/fakeram7_128x64.sv)
 
 # One engine chain cut in the middle must fail the shift.
 scan-test:
@@ -75,5 +78,24 @@ scan-test:
 	grep -q '^SCAN FAIL: 1 of' $(SCAN_TEST_DIR)/run/sim.log
 	@echo "scan-test: the scan shift fails on a cut chain"
 
+# An engine chain's input tied low at the top, and two of an engine's scan
+# inputs swapped there, must each fail the top's shift.
+SCAN_TOP_TEST_DIR := $(CHECKS)/scan_top_test
+SCAN_TOP_CUT ?= --instance 2 --bit 1
+
+.PHONY: scan-top-test
+scan-top-test:
+	rm -rf $(SCAN_TOP_TEST_DIR) && mkdir -p $(SCAN_TOP_TEST_DIR)
+	for change in cut swap; do \
+	    $(PYTHON) scripts/scan_chains.py cut-block $(SCAN_TOP_NETLIST) $(SCAN_TOP_TEST_DIR)/fsd_top_$$change.v \
+	        --top fsd_top --block fsd_engine $(SCAN_TOP_CUT) $$([ $$change = swap ] && echo --swap) || exit 1; \
+	    if $(SUBMAKE) scan-top SCAN_TOP_NETLIST=$(SCAN_TOP_TEST_DIR)/fsd_top_$$change.v \
+	            SCAN_TOP_DIR=$(SCAN_TOP_TEST_DIR)/$$change; then \
+	        echo "scan-top-test: the top's shift passed with an engine chain's input $$change" >&2; exit 1; fi; \
+	done
+	grep -q '^SCAN FAIL: 1 of' $(SCAN_TOP_TEST_DIR)/cut/sim.log
+	grep -q '^SCAN FAIL: 2 of' $(SCAN_TOP_TEST_DIR)/swap/sim.log
+	@echo "scan-top-test: the top's shift fails on an engine chain cut and on two swapped"
+
 .PHONY: sim-checks
-sim-checks: reset-x reset-x-test scan-engine scan-top scan-test
+sim-checks: reset-x reset-x-test scan-engine scan-top scan-test scan-top-test
