@@ -89,7 +89,7 @@ ir-split-test:
 
 # the project's own checks on the routed levels and their sign-off runs
 OWN_CHECKS := routed-checks vt-share-test layout-check-test ir-split ir-split-test flat-timing flat-timing-test \
-    reset-x reset-x-test scan-engine scan-top scan-test engine-test
+    reset-x reset-x-test scan-engine scan-top scan-test scan-top-test engine-test
 
 .PHONY: own-checks
 own-checks:
