@@ -280,5 +280,6 @@ synchronous in that mode.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. SDFHx1 has an
 inverted output only, so whether a chain inverts depends on the flops and
 inverters along it. The table gives what the scan shift simulation of the
-routed netlists found. The 16 reset synchronizer flops are not scanned. The
-longest chain shifts in about 30 us at 100 MHz.
+routed netlists found. The 16 flops of the eight two-stage synchronizers
+(the two resets, and the six handshake and level crossings of the register
+block) are not scanned. The longest chain shifts in about 30 us at 100 MHz.

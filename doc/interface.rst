@@ -199,11 +199,17 @@ Received vectors
 ~~~~~~~~~~~~~~~~
 
 Every symbol belongs to the oldest tile whose two symbols have not both
-ended. ``s_rxv_tready`` stays low until that tile's R has ended. It can
-also be low while the engine that takes the next vector has no free ring
-entry, while the deal pads a short symbol, and in the idle cycles that keep
-two vectors to one engine apart. Vectors beyond a symbol's length are
-accepted and dropped up to and including the next ``s_rxv_tlast``.
+ended, and its vectors go to the engines only once that tile's R has ended.
+The input takes up to two vectors ahead of that, which wait there, and
+``s_rxv_tready`` then stays low until the tile's R has ended. After a
+core reset ``s_rxv_tready`` rises with ``s_rld_tready`` once the core is
+ready, so both are high while the detector is idle and no R has been sent.
+``s_rxv_tready`` can also be low while the engine that takes the next vector
+has no free ring entry, while the deal pads a short symbol, in the idle
+cycles that keep two vectors to one engine apart, and for one cycle at the
+start of each tile. Vectors beyond a symbol's length are accepted and
+dropped up to and including the next ``s_rxv_tlast``, whether or not the
+next tile's R has ended.
 
 LLR output
 ~~~~~~~~~~
@@ -212,6 +218,10 @@ The words come in tone order, ``n`` to a symbol for a tile of ``n`` tones,
 with ``m_llr_tlast`` on the last. ``m_llr_tready`` may stay low for any
 time. Every engine then stops when its merge entries are full, and no word
 is lost.
+
+With its tile's R loaded, every earlier word taken and ``m_llr_tready``
+high, a tone's word is valid at the port at most 62 cycles after the edge
+that accepts its received vector.
 
 APB interface
 -------------
@@ -406,15 +416,17 @@ Status
      - ``CFG_BUSY``
      - 1 from a write to ``CFG_MOD`` or ``CFG_LLR`` until the core holds
        the values last written, and during the transfer that follows the
-       release of either reset
+       release of either reset. The core takes new values only while no
+       tile's first beat waits at the R input, so ``CFG_BUSY`` also stays 1
+       while such a beat waits for free banks.
    * - 1
      - ``CORE_READY``
      - 1 while the core is out of reset, holds the configuration sent
        after its last reset, and every engine shows ``eng_ready``, which is
        when the stream readies may rise
 
-Both bits follow the core a few ``pclk`` cycles late, because they cross
-between the clocks.
+Both bits follow the core up to eight ``pclk`` cycles late, because they
+cross between the clocks.
 
 Errors
 ~~~~~~
@@ -499,8 +511,10 @@ or resource, or says that their order is free.
      - The error is held in the core and sets its bit after the release.
    * - ``ERR`` and the LLR stream
      - an error and the LLR words of its tile
-     - The order is free. The bit may show before or after the words
-       leave.
+     - The order is free. The bit may show before the words leave, and
+       shows at most 12 ``pclk`` cycles after the LLR word of the tone whose
+       beat or vector caused it has left (for an R framing error, the
+       tile's first word).
    * - credit counters
      - a returned credit and the use of a credit in one cycle
      - Both count, and the order is free.

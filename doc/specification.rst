@@ -248,7 +248,8 @@ and
 A clipped bit takes ``+clip`` when the best candidate's bit is 0 and
 ``-clip`` when it is 1. Invalid positions are 0. The stream ``s`` whose
 LLRs fill positions ``8s`` to ``8s+7`` is taken from column ``c``, the lowest
-column with ``perm[c] = s``. A stream that no column carries gets 0 LLRs.
+column with ``perm[c] = s``. A stream that no column carries has no valid
+bits, so it gets 0 LLRs and takes no rescore.
 Every LLR of a tone whose received vector was padded (see Framing) is 0.
 
 Tiles, symbols and framing
@@ -287,10 +288,10 @@ length ``n``:
   vectors after it are dropped up to and including the next ``tlast``.
   This sets ``RXV_LONG``.
 
-Vector ``n`` of a symbol goes to engine ``n mod NUM_ENGINES``. A symbol is
-accepted only once its tile's R has ended. A whole missing symbol cannot be
-told from the next tile's first symbol when the tile lengths are equal, so
-it is not detected.
+Vector ``n`` of a symbol goes to engine ``n mod NUM_ENGINES``. A symbol's
+vectors go to the engines only once its tile's R has ended. A whole missing
+symbol cannot be told from the next tile's first symbol when the tile
+lengths are equal, so it is not detected.
 
 Engine order
 ~~~~~~~~~~~~
@@ -411,8 +412,10 @@ vectors to one engine at least two cycles apart, which keeps the holding
 register free for the next vector. Within a symbol consecutive vectors go
 to different engines, so the deal inserts an idle cycle only at a symbol
 boundary where the engine that takes the first vector also took the previous
-one. This happens when the tile's length is 1 more than a multiple of
-``NUM_ENGINES``, including every tile of one tone.
+one, and one at the start of every tile, while it reads the tile's length.
+The first happens when the tile's length is 1 more than a multiple of
+``NUM_ENGINES``, including every tile of one tone. Neither costs throughput,
+because an engine takes a vector only every 16 cycles.
 
 Engine partition
 ----------------
@@ -610,9 +613,9 @@ set.
 
 Two levels cross beside the handshakes, each through a synchronizer. The
 core's ready state (out of reset, configured, every engine ready) reaches
-``pclk`` as ``CORE_READY``, which therefore falls a few ``pclk`` cycles after
-a core reset asserts. The register block's configuration-busy state reaches
-``clk``, and after a core reset the stream readies rise only once the core
+``pclk`` as ``CORE_READY``, which therefore falls after a core reset asserts
+although the reset stops the status transfer. The register block's
+configuration-busy state reaches ``clk``, and after a core reset the stream readies rise only once the core
 holds a configuration received since its reset and this level shows no
 transfer pending or running, so the core starts with the values last
 written. The status transfer carries the error bits and whether the core
@@ -644,6 +647,7 @@ Resets
 copy of the configuration. ``presetn`` resets the register block. Both are
 asynchronous at the pin, and both are synchronized in their own domain for
 assertion and for release, so every change takes effect at a clock edge.
+Each reset synchronizer has two stages.
 ``s_rld_tready``, ``s_rxv_tready`` and ``m_llr_tvalid`` (or ``apb_pready``
 for ``presetn``) fall right after the first clock edge at which the
 synchronized reset is low, and the logic is reset at the next edge. A
@@ -659,10 +663,10 @@ until the block is ready again.
      - alone, it
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - discards every tile, vector and LLR word in the core. After release,
-       the configuration and the pending status run across again, and the
-       stream readies rise once that transfer is done and every engine shows
-       ``eng_ready``
+     - discards every tile, vector and LLR word in the core. Errors not yet
+       in ``ERR`` may be lost. After release, the status and the
+       configuration run across again, and the stream readies rise once the
+       core holds the configuration and every engine shows ``eng_ready``
    * - ``presetn``
      - 8 ``pclk`` cycles
      - returns the registers to their reset values. After release those
@@ -821,11 +825,12 @@ Scan
 ----
 
 The design is full scan with muxed-D flops (SDFHx1, whose only output is
-inverted). The reset synchronizers are the only unscanned flops. The clock
-gates' test enable is ``scan_en``, so every gated register shifts. Chains
-are stitched by location after a first placement, four in each engine and
-six in the top's strip, so ``SCAN_CHAINS = 4 x NUM_ENGINES + 6`` (30 with
-six engines). In the top, a chain takes the flops of one clock gate in a
+inverted). The flops of the eight two-stage synchronizers (the two resets,
+and the six handshake and level crossings of the register block) are the
+only unscanned flops. The clock gates' test enable is ``scan_en``, so every
+gated register shifts. Chains are stitched by location after a first
+placement, four in each engine and six in the top's strip, so
+``SCAN_CHAINS = 4 x NUM_ENGINES + 6`` (30 with six engines). In the top, a chain takes the flops of one clock gate in a
 run, with the runs in the order of their place along the strip, because a
 hop between two gates' branches is a hold path across their skew. No chain crosses a partition boundary or changes clock, so
 the register block's ``pclk`` flops have a chain of their own among the
