@@ -157,7 +157,10 @@ $(SIGNOFF_STEPS)/eco-top.rc: $(SIGNOFF_STEPS)/layout-top.rc $(SIGNOFF_STEPS)/eco
 # the top's run reads the engine's verdict
 $(SIGNOFF_STEPS)/run-top.rc: $(SIGNOFF_STEPS)/layout-top.rc $(SIGNOFF_STEPS)/run-engine.rc
 $(SIGNOFF_STEPS)/run-engine-eco.rc: $(SIGNOFF_STEPS)/eco-engine.rc
-$(SIGNOFF_STEPS)/run-top-eco.rc: $(SIGNOFF_STEPS)/eco-top.rc $(SIGNOFF_STEPS)/run-engine-eco.rc
+# Two top runs side by side can take the whole memory (see release-runs),
+# so the ECO top's run waits for the base top's.
+$(SIGNOFF_STEPS)/run-top-eco.rc: $(SIGNOFF_STEPS)/eco-top.rc $(SIGNOFF_STEPS)/run-engine-eco.rc \
+    $(SIGNOFF_STEPS)/run-top.rc
 $(SIGNOFF_STEPS)/own-checks.rc: $(SIGNOFF_STEPS)/run-engine.rc $(SIGNOFF_STEPS)/run-top.rc
 $(SIGNOFF_STEPS)/eco-checks.rc: $(SIGNOFF_STEPS)/run-engine-eco.rc $(SIGNOFF_STEPS)/run-top-eco.rc
 
