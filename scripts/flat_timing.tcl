@@ -87,6 +87,18 @@ if {$::env(SIGNOFF_MODE) eq "shift"} {
     }
     puts $summary "scan_en_pclk_${kind}_wns_ps [format %.1f [get_property $path slack]]"
   }
+
+  # paths between the clocks, which bound the skew of their pins in scan test
+  foreach {from to} {clk pclk pclk clk} {
+    foreach {kind delay} {setup max hold min} {
+      set path [lindex [find_timing_paths -path_delay $delay -from [get_clocks $from] -to [get_clocks $to] \
+        -sort_by_slack -group_path_count 1] 0]
+      if {$path eq ""} {
+        error "no timed path from $from to $to in shift mode"
+      }
+      puts $summary "${from}_to_${to}_${kind}_wns_ps [format %.1f [get_property $path slack]]"
+    }
+  }
 }
 close $summary
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $report_dir/${name}_setup.rpt
