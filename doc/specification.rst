@@ -838,7 +838,8 @@ top's six (chain 24 with six engines). No chain ends on a synchronizer's first s
 held at 1 throughout scan test.
 
 In scan test the tester drives ``clk`` and ``pclk`` in phase from one
-tester edge at 100 MHz, for shift and capture alike. The ``clk`` chains
+tester edge at 100 MHz, for shift and capture alike. Their edges at the
+pins may differ by at most 19 ps either way. The ``clk`` chains
 shift on ``clk`` and the register block's chain on ``pclk``. A chain of
 eight delay cells at the root of the ``pclk`` tree brings the register
 block's flops to the core's insertion delay, so that the paths between the
