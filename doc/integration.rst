@@ -267,7 +267,7 @@ levels in shift mode, with the same slacks in both revisions (release
      - clock
      - flops each
      - inverted
-   * - 0 to 23, four an engine (``4e`` to ``4e+3`` for engine ``e``)
+   * - 0 to 23, four an engine
      - engines
      - ``clk``
      - 2,999
@@ -288,9 +288,12 @@ levels in shift mode, with the same slacks in both revisions (release
      - 1,704
      - no
 
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. SDFHx1 has an
-inverted output only, so whether a chain inverts depends on the flops and
-inverters along it. The table gives what the scan shift simulation of the
-routed netlists found. The 16 flops of the eight two-stage synchronizers
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and chain ``4e+k``
+runs through chain ``k`` of engine ``e``. SDFHx1 has an inverted output
+only, so whether a chain inverts depends on the flops and inverters along
+it. The table gives what the scan shift simulation found when it shifted
+all 30 chains through the routed top netlist with the routed engine
+netlist in each engine's place, in both the 1.10 GHz and the 1.14 GHz
+revision. The 16 flops of the eight two-stage synchronizers
 (the two resets, and the six handshake and level crossings of the register
 block) are not scanned. The longest chain shifts in about 30 us at 100 MHz.

@@ -715,7 +715,7 @@ The records of these runs are ``first_synthesis.rst``,
 ``eight_engine_placement.rst``, ``six_engine_placement.rst``,
 ``engine_first_route.rst``, ``engine_signoff.rst``,
 ``top_first_route.rst``, ``top_signoff.rst``, ``output_load_rebuild.rst``,
-``eco_1140.rst``, ``closure_rebuild.rst``, ``release_1_0.rst``, ``top_clock_rebuild.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``top_clock_balance.rst`` and ``release_1_4.rst``. The closure rows' overflow, and that of the release 1.4 trials, is
+``eco_1140.rst``, ``closure_rebuild.rst``, ``release_1_0.rst``, ``top_clock_rebuild.rst``, ``release_1_1.rst``, ``release_1_2.rst``, ``release_1_3.rst``, ``top_clock_balance.rst``, ``release_1_4.rst`` and ``top_scan_shift.rst``. The closure rows' overflow, and that of the release 1.4 trials, is
 the top's marker count of the global-route report. The release 1.4 trials'
 slacks are the flow's at the finished top, on extracted wires. From the clock tree on, hold is the worse of SS
 and FF, overflow counts edges over the router's adjusted capacity, and DRC
