@@ -29,7 +29,7 @@ Results
 Both revisions were shifted by ``make own-checks`` and ``make eco-checks``
 of commit 4e41906, on the release 1.4 rebuild (``release_1_4.rst``),
 whose layouts are those of commit 5fd5e32. Each chain shifted 257 bits or
-more past its length with none wrong.
+more past its length with none wrong (``excerpts/scan_top.txt``).
 
 .. list-table::
    :header-rows: 1
