@@ -711,6 +711,16 @@ capacity. The commit is the one whose files made the run.
      - 0
      - 5,089
      - 5fd5e32
+   * - release 1.4 rebuild, release runs
+     - both, both revisions
+     - sign-off and release runs
+     - +21.0, +44.1, +14.2, +23.4
+     - 0
+     - +9.2, +15.0, +9.0, +15.0
+     - 2 (top)
+     - 0
+     - 8,677, 5,089, 8,678, 5,089
+     - f11d5fc
 The records of these runs are ``first_synthesis.rst``,
 ``eight_engine_placement.rst``, ``six_engine_placement.rst``,
 ``engine_first_route.rst``, ``engine_signoff.rst``,

@@ -10,7 +10,8 @@ same way, the strips are balanced once more on the routed wires, and hold
 is repaired once more after routing. ``make signoff THREADS=8
 SIGNOFF_JOBS=8`` ran from a clean clone of 5fd5e32 with an empty build
 folder, and ``make handoff`` followed on the same build. The release runs
-were not run. The engine's DEF is byte for byte release 1.3's, and the top's DEF
+ran on a rebuild from a clean checkout of commit f11d5fc, whose layout
+inputs are those of 5fd5e32 (below). The engine's DEF is byte for byte release 1.3's, and the top's DEF
 that of the trial build from which the specification's clock figures come.
 
 Clean run of commit 5fd5e32
@@ -126,15 +127,102 @@ north row themselves, and both top runs failed the electrical check on
 them (slew 0.578 ns against 0.314 ns, 24 pins). Commit 5fd5e32 puts a
 BUFx4f before each engine scan input (``top_clock_balance.rst``).
 
-Release runs and hand-off
--------------------------
+Hand-off
+--------
 
-The release runs (``make release-runs``, about 95 minutes after the whole
-runs) were not run on this build, for lack of time in the session that
-built it. ``make handoff`` built nothing and collected 114 files: 29 for
-the engine and 25 for the top at 1.10 GHz, 32 and 28 at 1.14 GHz, with the
-ECO scripts and their touched counts (232 cells, 0.43%, in the engine and
-3, 0.01%, in the top).
+``make handoff`` built nothing and collected 114 files: 29 for the engine
+and 25 for the top at 1.10 GHz, 32 and 28 at 1.14 GHz, with the ECO
+scripts and their touched counts (232 cells, 0.43%, in the engine and 3,
+0.01%, in the top).
+
+Rebuild of commit f11d5fc and release runs
+------------------------------------------
+
+The build folder of the run above did not survive a change of machine.
+``make signoff THREADS=8 SIGNOFF_JOBS=8`` ran again from a clean clone of
+commit f11d5fc into an empty build folder on a machine of the same kind
+(15 cores, 47 GB). Its layout inputs are those of 5fd5e32, since the
+commits between them change only documents and merge two copies of flow
+code. The own checks and ECO checks ran from commit 4e41906, pulled into
+the clone before they started, with the top's shift through all 30 chains
+(``top_scan_shift.rst``) and the shift-mode slacks between ``clk`` and
+``pclk`` in flat timing added; they change no layout input.
+
+The four whole runs passed with the same counts as above, and every
+figure and every excerpt line of the four runs came out as those of
+5fd5e32 (``excerpts/``). The base top's first run was killed by the
+kernel (its process held 10.9 GB) six minutes after both tops' runs had
+started side by side; it ran again alone, and ``make signoff`` has since run the ECO top's run
+after the base top's. The own checks that followed the killed run failed
+on its missing reports (IR split and flat timing) and ran again after the
+second run. The own checks passed in both revisions, with the
+flat timing of 5fd5e32 to the tenth of a picosecond.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - start
+     - end
+     - result
+   * - layouts, abstracts and both ECO rounds
+     - 00:57
+     - 01:23
+     - exit 0 (the top's ECO round waited for a free lane)
+   * - ``fsd_engine``, ``fsd_engine_eco`` whole runs, side by side
+     - 01:00
+     - 01:25
+     - SIGNOFF PASS, 28 and 29 passed
+   * - ``fsd_top`` whole run, beside ``fsd_top_eco``'s
+     - 01:23
+     - 01:29
+     - killed by the kernel (out of memory), exit 137
+   * - ``fsd_top_eco`` whole run
+     - 01:25
+     - 02:23
+     - SIGNOFF PASS, 30 passed
+   * - ECO checks
+     - 02:23
+     - 02:25
+     - pass, the ECO engine netlist proved EQUIVALENT
+   * - ``fsd_top`` whole run, alone
+     - 02:28
+     - 03:32
+     - SIGNOFF PASS, 29 passed
+   * - own checks
+     - 03:32
+     - 03:35
+     - pass
+   * - ``fsd_engine`` release run, 4 jobs
+     - 02:17
+     - 02:50
+     - SIGNOFF PASS, 29 passed, the record check passed
+   * - ``fsd_engine_eco`` release run, 4 jobs
+     - 02:50
+     - 03:29
+     - SIGNOFF PASS, 30 passed, the record check passed
+   * - ``fsd_top`` release run, 8 jobs
+     - 03:33
+     - 04:42
+     - SIGNOFF PASS, 30 passed, the record check passed
+   * - ``fsd_top_eco`` release run, 8 jobs
+     - 04:10
+     - 05:23
+     - SIGNOFF PASS, 31 passed, ``frozen`` and the record check included
+
+The top's ECO release run started while the base top's was in its DRC
+step, which holds about 11 GB, so that the two never peaked together
+(36 GB at most). The release runs draw the same mutants as release 1.3's:
+28 of 30 caught at each level, with the same survivors, answered by the
+engine unit test (``release_1_3.rst``), and at the engine 19 of 20 control
+mutants, where ``read_bank_closed`` stuck at 1 survives as before. The
+top's release run read 1.87% of VSS drop where release 1.3's read 2.22%,
+and setup +44.1 ps against +57.3 ps, as its whole run does.
+
+The ECO top's release run passed ``frozen`` as its whole run does, where
+release 1.3's had failed it alone, since that round changed no cell.
+``make handoff`` then built nothing and collected the 114 files listed
+above in 9 s.
 
 CI
 --
@@ -146,10 +234,17 @@ the clean run above, and its 17 steps passed in 694 s (700 s with the
 package installs), against 540 s for release 1.3 on an idle machine. The
 top's function lane set the time, and no step was added.
 
+On the rebuild's machine, ``.ci/run`` ran from a clean clone of commit
+d0122ef (the check and document commits above) with no HOME set: 17 steps
+passed in 774 s, beside the top's ECO release run with 8 jobs. A first
+run from commit 4e41906 took 1,211 s, beside the base top's whole run and
+an engine release run, over the 20 minutes that CI is allowed, since the
+top's function lane waited for cores. The later commits change documents
+and run records only.
+
 Not checked
 -----------
 
-- The release runs of release 1.4's build.
 - The aims that this third attempt still misses stand in
   ``signoff/pending``: ``clk`` latency 546.2 ps against 450, ``pclk``
   31.3 ps before ``clk`` at FF against 30, 2,732 hold cells against
