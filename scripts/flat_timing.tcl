@@ -57,15 +57,20 @@ foreach {kind delay} {setup max hold min} {
   puts $summary "${kind}_registers_wns_ps [format %.1f [get_property $path slack]]"
 }
 
+# worst setup and hold slack of the paths that the options select
+proc put_worst {label what args} {
+  foreach {kind delay} {setup max hold min} {
+    set path [lindex [find_timing_paths -path_delay $delay {*}$args -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} {
+      error "no timed path $what in shift mode"
+    }
+    puts $::summary "${label}_${kind}_wns_ps [format %.1f [get_property $path slack]]"
+  }
+}
+
 # scan enable into every scan flop and clock gate, timed in shift mode only
 if {$::env(SIGNOFF_MODE) eq "shift"} {
-  foreach {kind delay} {setup max hold min} {
-    set path [lindex [find_timing_paths -path_delay $delay -from [get_ports scan_en] -sort_by_slack -group_path_count 1] 0]
-    if {$path eq ""} {
-      error "no timed path from scan_en in shift mode"
-    }
-    puts $summary "scan_en_${kind}_wns_ps [format %.1f [get_property $path slack]]"
-  }
+  put_worst scan_en "from scan_en" -from [get_ports scan_en]
 
   # the register block's chain, which shifts on pclk
   set pclk_enables {}
@@ -79,25 +84,11 @@ if {$::env(SIGNOFF_MODE) eq "shift"} {
     error "no pclk scan flop found"
   }
   puts $summary "pclk_scan_flops [llength $pclk_enables]"
-  foreach {kind delay} {setup max hold min} {
-    set path [lindex [find_timing_paths -path_delay $delay -from [get_ports scan_en] -to $pclk_enables \
-      -sort_by_slack -group_path_count 1] 0]
-    if {$path eq ""} {
-      error "no timed path from scan_en to the pclk scan flops in shift mode"
-    }
-    puts $summary "scan_en_pclk_${kind}_wns_ps [format %.1f [get_property $path slack]]"
-  }
+  put_worst scan_en_pclk "from scan_en to the pclk scan flops" -from [get_ports scan_en] -to $pclk_enables
 
   # paths between the clocks, which bound the skew of their pins in scan test
   foreach {from to} {clk pclk pclk clk} {
-    foreach {kind delay} {setup max hold min} {
-      set path [lindex [find_timing_paths -path_delay $delay -from [get_clocks $from] -to [get_clocks $to] \
-        -sort_by_slack -group_path_count 1] 0]
-      if {$path eq ""} {
-        error "no timed path from $from to $to in shift mode"
-      }
-      puts $summary "${from}_to_${to}_${kind}_wns_ps [format %.1f [get_property $path slack]]"
-    }
+    put_worst ${from}_to_${to} "from $from to $to" -from [get_clocks $from] -to [get_clocks $to]
   }
 }
 close $summary
