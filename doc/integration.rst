@@ -248,13 +248,13 @@ shifts on ``pclk`` and every other chain on ``clk``. The block times
 the flops of both clocks, and times every path between the clocks as
 synchronous in that mode.
 
-In scan test the edges of ``clk`` and ``pclk`` at the pins may differ by
-at most 19 ps either way. This is the worst hold slack in shift mode of
-the paths between the two clocks, from the register block's
-configuration snapshot on ``pclk`` to its copies on ``clk`` (+19.4 ps at
-FF), with the 8 ps hold uncertainty kept. ``pclk`` may arrive later by up
-to 89 ps, where hold from ``clk`` to ``pclk`` binds (+89.7 ps at FF,
-+90.6 ps at SS). Setup slack between the clocks is over 5.6 ns at the
+In scan test ``clk`` may reach its pin at most 19 ps after ``pclk``, and
+``pclk`` at most 89 ps after ``clk``. Each limit is the worst hold slack in
+shift mode of the paths that a late capture clock shortens, with the 8 ps
+hold uncertainty kept. From ``pclk`` to ``clk`` these run from the register
+block's configuration snapshot to its copies on ``clk`` (+19.4 ps at FF,
++173.9 ps at SS), and from ``clk`` to ``pclk`` the slack is +89.7 ps at FF
+and +90.6 ps at SS. Setup slack between the clocks is over 5.6 ns at the
 100 MHz shift clock. The figures come from flat timing of the routed
 levels in shift mode, with the same slacks in both revisions (release
 1.4 rebuild, ``runs/release_1_4.rst``).

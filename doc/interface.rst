@@ -219,9 +219,10 @@ with ``m_llr_tlast`` on the last. ``m_llr_tready`` may stay low for any
 time. Every engine then stops when its merge entries are full, and no word
 is lost.
 
-With its tile's R loaded, every earlier word taken and ``m_llr_tready``
-high, a tone's word is valid at the port at most 62 cycles after the edge
-that accepts its received vector.
+With its tile's R ended before that edge, every earlier word taken and
+``m_llr_tready`` high, a tone's word is valid at the port at most 64 cycles
+after the edge that accepts its received vector (62 when the tile's last R
+beat was accepted at least three cycles before that edge).
 
 APB interface
 -------------

@@ -633,12 +633,12 @@ Clock and reset structure
 ``clk`` and ``pclk`` enter on the west edge. Each reset pin goes to a reset
 synchronizer in its own domain, inside ``fsd_reset_ctrl``. The synchronized
 core reset resets the top's core logic and reaches every engine's ``rst_n``
-through a pipeline of registers along the strip. Every register other than
-the reset synchronizers has a synchronous reset, because the kit's scan
-flops have no asynchronous reset. The clock gates of the buffer and port
-registers are forced on while their domain is in reset, so those registers
-load a known value (see Clock gating). The pipeline's data registers take no
-reset, since their valid flags do.
+through a pipeline of registers along the strip. No register has an
+asynchronous reset, because the kit's scan flops have none. The control
+registers have a synchronous reset. The synchronizers have none, and the
+data registers take none, since their valid flags do. The clock gates of the
+buffer and port registers are forced on while their domain is in reset, so
+those registers load a known value (see Clock gating).
 
 Resets
 ~~~~~~
@@ -838,9 +838,10 @@ top's six (chain 24 with six engines). No chain ends on a synchronizer's first s
 held at 1 throughout scan test.
 
 In scan test the tester drives ``clk`` and ``pclk`` in phase from one
-tester edge at 100 MHz, for shift and capture alike. Their edges at the
-pins may differ by at most 19 ps either way. The ``clk`` chains
-shift on ``clk`` and the register block's chain on ``pclk``. A chain of
+tester edge at 100 MHz, for shift and capture alike. ``clk`` may reach its
+pin at most 19 ps after ``pclk``, and ``pclk`` at most 89 ps after ``clk``.
+The ``clk`` chains shift on ``clk`` and the register block's chain on
+``pclk``. A chain of
 eight delay cells at the root of the ``pclk`` tree brings the register
 block's flops to the core's insertion delay, so that the paths between the
 two clocks meet hold at the tester's common edge. Shift mode times every
