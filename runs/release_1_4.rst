@@ -158,6 +158,12 @@ on its missing reports (IR split and flat timing) and ran again after the
 second run. The own checks passed in both revisions, with the
 flat timing of 5fd5e32 to the tenth of a picosecond.
 
+The flat timing script's three report loops then became one procedure
+(commit 5c4dee8). ``make own-checks`` and ``make eco-checks`` ran again
+whole from commit 56a5aeb on the same build folder. Both passed, and the
+flat timing of both revisions wrote every line of
+``excerpts/flat_timing.txt`` again.
+
 .. list-table::
    :header-rows: 1
 
