@@ -219,10 +219,11 @@ with ``m_llr_tlast`` on the last. ``m_llr_tready`` may stay low for any
 time. Every engine then stops when its merge entries are full, and no word
 is lost.
 
-With its tile's R ended before that edge, every earlier word taken and
-``m_llr_tready`` high, a tone's word is valid at the port at most 64 cycles
-after the edge that accepts its received vector (62 when the tile's last R
-beat was accepted at least three cycles before that edge).
+A tone's word is valid at the port at most 64 cycles after the edge that
+accepts its received vector, provided that its tile's R ended before that
+edge, every earlier word has been taken and ``m_llr_tready`` is high. The
+bound is 62 cycles when the tile's last R beat was accepted at least three
+cycles before that edge.
 
 APB interface
 -------------

@@ -837,18 +837,17 @@ the register block's ``pclk`` flops have a chain of their own among the
 top's six (chain 24 with six engines). No chain ends on a synchronizer's first stage. ``test_mode`` is
 held at 1 throughout scan test.
 
-In scan test the tester drives ``clk`` and ``pclk`` in phase from one
-tester edge at 100 MHz, for shift and capture alike. ``clk`` may reach its
-pin at most 19 ps after ``pclk``, and ``pclk`` at most 89 ps after ``clk``.
-The ``clk`` chains shift on ``clk`` and the register block's chain on
-``pclk``. A chain of
-eight delay cells at the root of the ``pclk`` tree brings the register
-block's flops to the core's insertion delay, so that the paths between the
-two clocks meet hold at the tester's common edge. Shift mode times every
-path between them as synchronous. ``scan_en`` is timed against ``clk`` with
-30% of the 10 ns shift period outside the block, so that its assertion
-ahead of the first shift edge and its release ahead of the capture edge
-reach every scan flop and clock gate of both clocks, and each engine's
+In scan test the tester drives ``clk`` and ``pclk`` in phase from one tester
+edge at 100 MHz, for shift and capture alike. ``clk`` may reach its pin at
+most 19 ps after ``pclk``, and ``pclk`` at most 89 ps after ``clk``. The
+``clk`` chains shift on ``clk`` and the register block's chain on ``pclk``.
+A chain of eight delay cells at the root of the ``pclk`` tree brings the
+register block's flops to the core's insertion delay, so that the paths
+between the two clocks meet hold at the tester's common edge. Shift mode
+times every path between them as synchronous. ``scan_en`` is timed against
+``clk`` with 30% of the 10 ns shift period outside the block, so that its
+assertion ahead of the first shift edge and its release ahead of the capture
+edge reach every scan flop and clock gate of both clocks, and each engine's
 ``scan_en`` pin, within a shift period, for setup and hold.
 
 The chains are balanced within each level. An engine's 12,000 flops give
